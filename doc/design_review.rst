@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who were given only the statement of work and the plan. Each finding below was
+shown with a failing case. The plan was then changed as stated, and the last
+column names the test or run that covers the finding.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A history bank read on port A only gives one sample per cycle, so a
+       64-tap correlation takes 64 cycles against a new sample every 32, and
+       the partition falls behind by 512 cycles per frame.
+     - high
+     - Both ports read during the bank's own correlation. Port B writes the new
+       sample while the bank is idle, during the previous channel's window.
+     - Bench run ``workload`` (FIGURE correlation_interval_cycles, limit 32);
+       assertion in ``smp_in`` that no word is read and written on both ports
+       in one cycle.
+   * - 2
+     - ``rt_ready`` registered at its pin repeats a command when the ready is
+       high for two cycles, and loses one in the reverse order. The AXI B and R
+       channels fail in the same way.
+     - high
+     - The ready inputs of handshakes drive their output register's load and
+       their queue's pop directly.
+     - Bench run ``ready_toggle``: random toggling of ``rt_ready``,
+       ``s_axi_bready`` and ``s_axi_rready``, every command and response once
+       and in order.
+   * - 3
+     - A score that only adds 16-bit metrics wraps after 1,024 full-scale
+       dwells, and the best hypothesis drops out of the ranked list first.
+     - high
+     - Leaky update with saturation, ``LEAK`` at most 10, so every score stays
+       below 2^26. Dwell energy saturates.
+     - Bench run ``saturation`` with a small ``LEAK`` and full-scale metrics,
+       every score read back against the model.
+   * - 4
+     - A core reset alone during a family-bank access leaves the register block
+       waiting forever. A control reset alone lets a stale acknowledgement
+       complete a later read. Writes during the core's initialization are
+       answered OKAY and lost.
+     - high
+     - Each domain sees the other's reset state. Requests and
+       acknowledgements cross as toggles. Core accesses during core reset or
+       initialization answer SLVERR, and a pending one completes with SLVERR.
+       The core drops a request when the control reset asserts.
+     - Bench runs ``reset_core``, ``reset_ctrl``, ``reset_both`` and
+       ``reset_transfer``.
+   * - 5
+     - Configuration writes land in the middle of a correlation. A score
+       read-back spans several dwells while the sweeps move the scores. AXI
+       reads given priority stretch the sweep past the latency limit.
+     - medium
+     - Partition configuration is held in shadow registers and applied at the
+       next ``dwell_end``. The sweep has priority over bank accesses. The
+       coefficient RAM is written only while the channelizer is stopped. A hold
+       bit stops the sweeps for a consistent read-back.
+     - Bench run ``config_traffic`` (outcome from the model); latency FIGURE
+       with AXI traffic during the sweep.
+   * - 6
+     - The dwell report needs 16 x NUM_BINS reads of the single-port dwell RAM,
+       so a sweep scheduled for 16 report cycles reads stale metrics.
+     - medium
+     - A running maximum over bins per channel in 16 registers. Reports leave
+       at a fixed offset after ``dwell_end`` and the top starts its sweep from
+       that offset.
+     - Retune latency FIGURE (limit 268) in every run with commands; exact
+       commands against the model.
+   * - 7
+     - After reset the reorder reader reads a buffer that was never written,
+       and the engine can run on tables that software has not loaded. Netlist
+       simulation from random memory contents then differs from the model.
+     - medium
+     - The reorder reader waits for a complete frame. The channelizer and the
+       engine come out of reset stopped. The initialization sweep clears every
+       other SRAM that is read before it is written.
+     - Netlist simulation from random starts and from all ones at both levels;
+       a short four-state simulation in which no control output is unknown
+       after reset.
+   * - 8
+     - With a 530 um strip a family bank under partition 0 reaches into the
+       keep-out, and the south row has no room for the fourth bank.
+     - high
+     - Strip of about 580 um, two SRAM rows as planned, no macro or halo in the
+       keep-out, a channel of at least 30 um above it for the front-end nets.
+     - Trial floorplan of the top with its picture; the floorplan check script.
+   * - 9
+     - Partition pins within 120 um of the west corner sit under the west bank
+       column, where about 114 tracks are free for 150 nets.
+     - medium
+     - The pin cluster stands on the band's side of the west bank column, 160 to
+       320 um from the west corner, and the top's pin gaps line up with it.
+     - Floorplan check of pin positions; global-route overflow at both levels.
+   * - 10
+     - The top's logic band came to about 73% utilization.
+     - medium
+     - The strip height is set from the top's own cell area at no more than 65%
+       of its band.
+     - Top placement utilization measured by the floorplan check script.
+   * - 11
+     - At 27,000 cells of 16 um² with 20% growth at 62%, a partition is about
+       870 um wide and the die 7.2 mm², over the limit.
+     - medium
+     - Area budget at 16 um² per cell with 20% growth and kit halos. NUM_BINS
+       is set at the first synthesis as the largest value that fits.
+     - First synthesis cell counts and mean cell area at both levels, recorded
+       in the run table.
+
+Second round
+------------
+
+A second reading of the plan found the cases below. Each is entered with the
+change it led to in the specifications.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A reset of one domain asserts asynchronously while a request is
+       crossing, and the other domain samples flops that change from their
+       reset pin. Timing covers only clock-launched changes.
+     - high
+     - Both resets are synchronized for assertion as well as release, and every
+       flop that feeds the other domain is reset synchronously.
+     - Bench runs ``reset_transfer`` and ``reset_both``; the reset crossing
+       entries of the sign-off configuration.
+   * - 13
+     - After an odd number of core accesses, a core reset alone clears the core
+       side's toggle copies while the request toggle stays 1, so the last
+       access is executed again. A control reset alone raises a false request.
+     - high
+     - While the other domain is in reset or initializing, each side copies the
+       incoming toggle without an event, and no new core access is accepted
+       until both sides agree.
+     - Bench runs ``reset_core`` and ``reset_ctrl`` after an odd number of core
+       writes, including the write that enables the engine.
+   * - 14
+     - The command named the hop that had just ended and its channel, so the
+       tracking receiver was sent to a channel that the node had left.
+     - high
+     - The command carries the next hop (a+1) mod 256 and its channel, taken
+       from the next word in the read pipeline, with word 0 kept for a = 255.
+     - Every run with commands, exact command words against the model.
+   * - 15
+     - Releasing the hold left every score at an old hop, so a node that moved
+       on during the hold was commanded at stale hops for many dwells.
+     - medium
+     - The first dwell end after a release runs a clear sweep, which zeroes the
+       scores, keeps the channels and empties the followed list.
+     - Bench run ``hold_release`` against the model.
+   * - 16
+     - Several hypotheses accepted in one dwell either starve the weaker node or
+       send up to eight commands, the last of which miss the 268-cycle limit.
+     - medium
+     - A list of followed hypotheses that moves with the hop and drops a
+       rejected entry. Each dwell sends the best accepted hypothesis that is
+       not followed, so at most one command per dwell.
+     - Bench run ``multi_node`` against the model; latency FIGURE.
+   * - 17
+     - The first dwell after start-up was matched against the reset preamble and
+       threshold scale, because the shadow registers wait for a ``dwell_end``.
+     - medium
+     - A partition configuration write made while the channelizer is stopped is
+       applied at once by a write to the partition's ``APPLY`` register.
+     - Bench run ``config_traffic``; every model case loads the configuration
+       before the start.

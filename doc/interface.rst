@@ -1,0 +1,250 @@
+Hop acquisition receiver interface
+==================================
+
+This document gives what is seen at the ports and registers of ``hopacq`` and of
+its partition ``hopacq_corr``. The function behind them is given in the
+receiver specification.
+
+Top-level ports
+---------------
+
+=====================  =====  ======  ============  ==========================================
+Port                   Dir    Width   Clock         Function
+=====================  =====  ======  ============  ==========================================
+``clk_core``           in     1                     core clock, 153.6 MHz
+``clk_ctrl``           in     1                     control clock, 76.8 MHz, edges on core edges
+``rst_core_n``         in     1     (async)         core domain reset, active low
+``rst_ctrl_n``         in     1     (async)         control domain reset, active low
+``fe_valid``           in     1       clk_core      front-end sample strobe
+``fe_i``, ``fe_q``     in     12      clk_core      sample, signed
+``rt_valid``           out    1       clk_core      retune command valid
+``rt_data``            out    32      clk_core      retune command
+``rt_ready``           in     1       clk_core      tracking receivers accept
+``s_axi_awvalid``      in     1       clk_ctrl      AXI4-Lite write address
+``s_axi_awready``      out    1       clk_ctrl
+``s_axi_awaddr``       in     16      clk_ctrl
+``s_axi_wvalid``       in     1       clk_ctrl      AXI4-Lite write data
+``s_axi_wready``       out    1       clk_ctrl
+``s_axi_wdata``        in     32      clk_ctrl
+``s_axi_wstrb``        in     4       clk_ctrl
+``s_axi_bvalid``       out    1       clk_ctrl      AXI4-Lite write response
+``s_axi_bready``       in     1       clk_ctrl
+``s_axi_bresp``        out    2       clk_ctrl
+``s_axi_arvalid``      in     1       clk_ctrl      AXI4-Lite read address
+``s_axi_arready``      out    1       clk_ctrl
+``s_axi_araddr``       in     16      clk_ctrl
+``s_axi_rvalid``       out    1       clk_ctrl      AXI4-Lite read data
+``s_axi_rready``       in     1       clk_ctrl
+``s_axi_rdata``        out    32      clk_ctrl
+``s_axi_rresp``        out    2       clk_ctrl
+``scan_en``            in     1                     scan shift enable
+``scan_mode``          in     1                     scan mode, holds asynchronous resets inactive
+``scan_in``            in     40                    scan chain inputs
+``scan_out``           out    40                    scan chain outputs
+=====================  =====  ======  ============  ==========================================
+
+Functional outputs come from registers and functional inputs go into registers,
+except ``rt_ready``, ``s_axi_bready`` and ``s_axi_rready``, which drive the
+load enable of their output register and the pop of their queue directly. Scan
+bits 7:0 are the top's chains and bits 8p+15:8p+8 are partition p's. In the
+functional mode ``scan_en`` and ``scan_mode`` are held at 0.
+
+Front end
+~~~~~~~~~
+
+A sample is offered by ``fe_valid`` high for one cycle with ``fe_i`` and
+``fe_q``. The front end must offer one sample every 8 core cycles. The outcome of
+every other strobe is given in `Conflicts and their outcome`_.
+
+Retune link
+~~~~~~~~~~~
+
+A command is transferred in every cycle in which ``rt_valid`` and ``rt_ready``
+are both high. ``rt_valid`` stays high and ``rt_data`` stays stable until then.
+The command word is given in the receiver specification, section Sequential
+test and tracking.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave handles one transaction at a time. A write is accepted when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high (``s_axi_awready`` and
+``s_axi_wready`` rise together for one cycle), a read when ``s_axi_arvalid`` is
+high. If a write and a read are both offered while the slave is idle, the write
+is taken first. The next transaction is accepted only after the response of the
+last one has been taken. Only word accesses are supported: a write whose
+``s_axi_wstrb`` is not 4'b1111 has no effect and answers SLVERR. The low two
+address bits are ignored.
+
+========  =====  ==============================================
+Response  Code   Meaning
+========  =====  ==============================================
+OKAY      2'b00  done
+SLVERR    2'b10  refused, no effect (see the register map)
+DECERR    2'b11  no register at this address, no effect
+========  =====  ==============================================
+
+Register map
+------------
+
+Addresses are byte addresses. "Core" registers are held in the core domain: an
+access to them while the core domain is in reset or initializing answers
+SLVERR and has no effect.
+
+=================  ===============  ======  ====  ===========  ==========================================
+Address            Name             Access  Side  Reset        Function
+=================  ===============  ======  ====  ===========  ==========================================
+0x0000             ``ID``           R       ctrl  0x48410001   block identifier
+0x0004             ``CTRL``         RW      ctrl  0            bit 0 ``CHZ_EN``, bit 1 ``ENG_EN``, bit 2 ``HOLD``
+0x0008             ``STATUS``       R       ctrl               see below
+0x000C             ``DWELL_LEN``    RW      ctrl  8            bits 11:0, frames per dwell (0 counts as 1)
+0x0010             ``LEAK``         RW      ctrl  10           bits 3:0; a write above 10 stores 10
+0x0014             ``ACCEPT_THR``   RW      ctrl  0x3FFFFFF    bits 25:0
+0x0018             ``REJECT_THR``   RW      ctrl  0            bits 25:0
+0x0020             ``FE_DROPS``     R       core  0            front-end strobes dropped
+0x0024             ``RT_DROPS``     R       core  0            commands dropped at a full queue
+0x0028             ``DWELLS``       R       core  0            dwell ends issued
+0x002C             ``RETUNES``      R       core  0            commands queued
+0x0030             ``FRAMES``       R       core  0            frames dealt to the partitions
+0x1000 + 0x100·p   partition p      RW      core               64 words, the partition's register map;
++ 4·r                                                          a write goes to all four partitions,
+                                                               a read comes from partition p
+0x2000 + 4·w       coefficient w    RW      core               w = 0..255, coefficient RAM word
+0x4000 + 0x400·f   family f, hop a  RW      core               channel in bits 31:26, score in 25:0
++ 4·a
+=================  ===============  ======  ====  ===========  ==========================================
+
+Every other address answers DECERR. Bits not listed read as 0 and are ignored
+on write. The counters are 32 bits and wrap.
+
+``STATUS`` bits: 0 ``CORE_READY`` (core domain out of reset and initialized),
+1 ``CHZ_RUN`` (channelizer running), 2 ``HELD`` (the last dwell end skipped its
+sweep and no sweep is running, so the scores are still), 3 ``SWEEP`` (a sweep
+is running), 4 ``RT_BUSY`` (the retune queue is not empty).
+
+``CHZ_EN`` and ``ENG_EN`` read as 0 and are cleared while the core domain is in
+reset or initializing, so the channelizer and the engine always come out of a
+core reset stopped.
+
+The coefficient window answers SLVERR while ``CHZ_EN`` is set. A family bank
+access waits until a running sweep has ended, then completes. A family bank
+write sets the whole word.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Each partition decodes ``cfg_addr`` (r below) and returns ``cfg_rdata`` two
+cycles after ``cfg_addr`` is presented at its port.
+
+=====  ===============  ======  ========  ============================================
+r      Name             Access  Reset     Function
+=====  ===============  ======  ========  ============================================
+0      ``PRE_LO``       RW      0         preamble bits 31:0, shadow
+1      ``PRE_HI``       RW      0         preamble bits 63:32, shadow
+2      ``BIN_STEP``     RW      0         bits 9:0, bin phase step, shadow
+3      ``CFAR_SCALE``   RW      0         bits 7:0, threshold scale, shadow
+4..7                    R                 applied values of registers 0..3
+8      ``CORRS``        R       0         correlations completed, wraps
+9      ``DWELLS``       R       0         ``dwell_end`` pulses seen, wraps
+10     ``PSTATUS``      R                 bit 0: initialization done
+63     ``APPLY``        W                 a write applies the shadow registers at once
+=====  ===============  ======  ========  ============================================
+
+Other values of r read as 0, and writes to them have no effect.
+
+Partition ports
+---------------
+
+All partition ports are registered inside the partition, and the top registers
+the other end.
+
+=================  =====  =====  ===================================================
+Port               Dir    Width  Function
+=================  =====  =====  ===================================================
+``clk_core``       in     1      core clock
+``rst_n``          in     1      reset from the top's core reset synchronizer
+``smp_valid``      in     1      sample strobe, one every 32 cycles at the full rate
+``smp_chan``       in     4      local channel of the sample
+``smp_i``          in     16     sample I, signed
+``smp_q``          in     16     sample Q, signed
+``dwell_end``      in     1      one-cycle pulse at the end of a dwell
+``cfg_we``         in     1      configuration write strobe
+``cfg_addr``       in     6      configuration register
+``cfg_wdata``      in     32     configuration write data
+``cfg_rdata``      out    32     configuration read data
+``rpt_valid``      out    1      report strobe, 16 cycles per dwell
+``rpt_chan``       out    4      local channel of the report
+``rpt_metric``     out    16     channel metric of the dwell
+``scan_en``        in     1      scan shift enable
+``scan_mode``      in     1      scan mode
+``scan_in``        in     8      scan chain inputs
+``scan_out``       out    8      scan chain outputs
+=================  =====  =====  ===================================================
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins and pass through a
+synchronizer of three stages in their own domain, for assertion and for release.
+
+==============  ==========================  ===============================================
+Reset           Minimum length              Effect
+==============  ==========================  ===============================================
+``rst_core_n``  4 cycles of ``clk_core``    core domain and partitions; ``CORE_READY``
+                                            falls, then rises 256 + 8 cycles after release
+``rst_ctrl_n``  4 cycles of ``clk_ctrl``    register block; every control register
+                                            returns to its reset value
+==============  ==========================  ===============================================
+
+Both clocks must run while a reset is asserted.
+
+A core reset alone stops the channelizer, the partitions and the engine, empties
+the retune queue (``rt_valid`` falls), clears the counters and starts the
+initialization sweep. ``CTRL`` keeps its other bits but ``CHZ_EN`` and
+``ENG_EN`` are cleared. A pending AXI4-Lite access to a core register or window
+completes with SLVERR, and accesses to them answer SLVERR until ``CORE_READY``
+is set. Accesses to control registers go on normally.
+
+A control reset alone stops the AXI4-Lite slave (no ready or valid is raised
+while it lasts) and returns every control register to its reset value, so the
+channelizer and the engine stop. The core domain drops a request that it has
+not yet carried out.
+
+With both resets asserted together, each domain does what it does alone.
+
+A request crosses from the register block to the core domain as a toggle, and
+its completion comes back as a toggle. While the other domain is in reset or
+initializing, each side copies the other side's toggle into its own last-seen
+copy without raising an event, and the register block accepts no new access to
+a core register or window until both sides agree again. So a reset of one
+domain never replays an old access or completes a later one with a stale
+answer.
+
+Conflicts and their outcome
+---------------------------
+
+========================================================  =======================================================
+Case                                                      Outcome
+========================================================  =======================================================
+front-end strobe less than 8 cycles after the last        dropped and counted in ``FE_DROPS``
+accepted one
+front-end strobe while the channelizer is stopped,        dropped and counted in ``FE_DROPS``
+starting or the core is initializing
+AXI4-Lite write and read offered in the same idle cycle   the write is taken first
+family bank access while a sweep runs                     waits until the sweep ends, so the sweep keeps its
+                                                          256 cycles
+coefficient access while ``CHZ_EN`` is set                SLVERR, no effect
+partition configuration write during traffic              held in the shadow registers and applied in all
+                                                          partitions at the next ``dwell_end``
+partition configuration write while the channelizer is    applied at once
+stopped
+command while the retune queue is full                    dropped and counted in ``RT_DROPS``
+``HOLD`` set                                              the next dwell end and all later ones skip their sweep
+``HOLD`` cleared after skipped sweeps                     the next dwell end runs a clear sweep (scores to zero,
+                                                          followed list emptied, no command)
+two hypotheses accepted in one dwell                      the higher ranked one is commanded, the other in a
+                                                          later dwell
+``CHZ_EN`` set                                            the delay line is cleared (256 cycles), the FFT and
+                                                          the reorder buffers start empty, and sample numbering
+                                                          and the frame count start from zero
+========================================================  =======================================================

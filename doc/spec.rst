@@ -1,0 +1,416 @@
+Hop acquisition receiver specification
+======================================
+
+The receiver ``hopacq`` is the acquisition front of the telemetry base station.
+It takes 12-bit I/Q samples at 19.2 Msps from the digital front end, splits them
+into 64 channels of 300 kHz, correlates every channel against a 64-symbol
+preamble in ``NUM_BINS`` frequency-offset bins, scores 1,024 hop-phase
+hypotheses at the end of every dwell and sends a retune command to the tracking
+receivers when a sequential test accepts a hypothesis that is not yet followed.
+
+The design is one top level with four copies of one hardened partition,
+``hopacq_corr`` (instances ``u_corr0`` to ``u_corr3``). Partition p serves
+channels 16p to 16p+15. Ports, registers, resets and the outcome of every
+conflict are given in the interface specification. This document gives the
+function to the bit, the pipeline, the memories, clocking and the floorplan.
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift
+(rounds towards minus infinity), ``>>`` a logical one. ``sat16(x)`` clamps x to
+[-32768, 32767], ``satu16(x)`` to [0, 65535].
+
+Clocks and rates
+----------------
+
+=============  ==========  ==========================================================
+Clock          Frequency   Use
+=============  ==========  ==========================================================
+``clk_core``   153.6 MHz   all data path logic, both levels (period 6.51 ns)
+``clk_ctrl``   76.8 MHz    AXI4-Lite register block only (period 13.02 ns)
+=============  ==========  ==========================================================
+
+The two clocks come from one source. Every rising edge of ``clk_ctrl`` coincides
+with a rising edge of ``clk_core`` at the ports, so every path between them is a
+single-cycle path of 6.51 ns and is timed. No synchronizer is used between them.
+
+The input rate is one sample every 8 core cycles. A frame is 64 input samples
+(512 core cycles) and gives one output sample for each channel, so every
+channel runs at 300 ksps. Every partition receives one sample every 32 cycles.
+
+Channelizer
+-----------
+
+Front-end input (``fe_in``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fe_valid``, ``fe_i`` and ``fe_q`` are registered at the pins. A strobe is
+accepted when the channelizer is running and at least 8 cycles have passed since
+the last accepted strobe. Every other strobe is dropped and counted (``FE_DROPS``).
+Accepted samples are numbered n = 0, 1, 2 and so on from the moment the
+channelizer starts running.
+
+Polyphase filter (``chz_pfb``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prototype filter has 512 coefficients h[0..511], 16-bit signed. Sample n
+falls in branch k = n mod 64 and frame m = n div 64. Once sample n is accepted,
+the filter computes the branch output
+
+.. code-block:: text
+
+   acc  = sum over t = 0..7 of  h[64t + k] * x[n - 64t]      (exact, 32 bits)
+   v    = sat16(acc >>> 11)                                  (separately for I and Q)
+
+where x[i] is the complex input sample (sign-extended from 12 bits) and
+x[i] = 0 for i < 0. Coefficient RAM word w holds two coefficients: word
+64·j + k holds h[64·(2j) + k] in bits 15:0 and h[64·(2j+1) + k] in bits 31:16
+(j = 0..3). The delay line keeps the last 512 samples in two 2P 256x32 RAMs:
+sample i is held at entry i mod 512 (RAM (i mod 512) div 256, word i mod 256),
+with I in bits 15:0 and Q in bits 31:16. The filter has 8 cycles per sample:
+the newest tap comes from the input register and the other seven are read on
+port A, one per cycle, while port B writes the new sample.
+
+The filter outputs v for branches k = 0..63 of frame m in order, one every 8
+cycles, as the FFT's input sequence d[0..63].
+
+FFT (``chz_fft``)
+~~~~~~~~~~~~~~~~~
+
+A 64-point radix-2² single-path delay-feedback pipeline with a clock enable,
+taking one sample per accepted input. Data words are 18 bits signed; input is
+v sign-extended. The result is defined by the following decimation-in-frequency
+algorithm on the array d[0..63], which the pipeline computes element for element.
+
+For each level L = 0, 1, 2 the block size is M = 64 / 4^L and the quarter Q = M/4.
+For every block base b (multiples of M) and i = 0..Q-1, with
+a0..a3 = d[b+i], d[b+i+Q], d[b+i+2Q], d[b+i+3Q]:
+
+.. code-block:: text
+
+   b0 = (a0 + a2) >>> 1        b2 = (a0 - a2) >>> 1
+   b1 = (a1 + a3) >>> 1        b3 = (a1 - a3) >>> 1
+   b3 = -j * b3                (re, im) becomes (im, -re), exact
+   c0 = (b0 + b1) >>> 1        c1 = (b0 - b1) >>> 1
+   c2 = (b2 + b3) >>> 1        c3 = (b2 - b3) >>> 1
+   if L < 2:  c1 = c1 * W(2i·4^L),  c2 = c2 * W(i·4^L),  c3 = c3 * W(3i·4^L)
+   d[b+i], d[b+i+Q], d[b+i+2Q], d[b+i+3Q] = c0, c1, c2, c3
+
+Additions and subtractions are exact in 19 bits before the shift, so no
+result leaves 18 bits. The twiddle W(e) = (wr, wi) with
+wr = round(16384·cos(2πe/64)) and wi = round(-16384·sin(2πe/64)), where round
+adds one half and takes the floor. A complex product (ar, ai)·(wr, wi) gives
+
+.. code-block:: text
+
+   re = sat18((ar·wr - ai·wi + 8192) >>> 14)
+   im = sat18((ar·wi + ai·wr + 8192) >>> 14)
+
+After level 2, position p of d holds channel X[bitrev6(p)]. The pipeline emits
+positions p = 0..63 in order (bit-reversed channel order). It advances only on
+input samples, so frame m leaves as frame m+1 enters.
+
+Reorder and distribution (``chz_reorder``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two single-port 64x64 RAMs form a ping-pong pair. Frame m is written into RAM
+m mod 2 at word c = bitrev6(p) (I in bits 17:0, Q in bits 49:32). Once a frame
+is complete, it is read in 64 slots of 8 cycles. Slot s deals channel
+c = 16·(s mod 4) + (s div 4) to partition p = s mod 4 as local channel s div 4,
+scaled to ``sat16`` of each component. Each partition therefore receives its
+channels 0 to 15 in order, one every 32 cycles, and partition p's sample comes 8p
+cycles after partition 0's. The reader never starts before a complete frame has
+been written since the channelizer started.
+
+Dwell timer (``dwell_timer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frames are counted as they are dealt. A dwell is ``DWELL_LEN`` frames (a value of
+0 counts as 1). ``dwell_end`` is a one-cycle pulse that reaches all partition
+ports in the same cycle, exactly 4 cycles after the ``smp_valid`` of partition
+3's channel 15 sample of the dwell's last frame. A sample belongs to the dwell
+whose ``dwell_end`` is the first one after its ``smp_valid`` cycle. Dwell d
+(d = 0, 1, ...) holds frames d·DWELL_LEN to (d+1)·DWELL_LEN - 1 of the run.
+
+Correlator partition
+--------------------
+
+Sample history (``smp_in``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps the last 64 samples of each of its 16 channels in four
+2P 256x32 banks. Channel c lives in bank c mod 4 at words 64·(c div 4) to
+64·(c div 4) + 63, written in a ring. A new sample of channel c is written
+through port B of its bank during the correlation of channel c-1 (mod 16), when
+that bank is idle. The correlation of channel c starts 32 cycles after its
+sample arrived and reads its bank on both ports, two samples per cycle, for 32
+cycles. No history word is read and written on both ports in one cycle.
+
+Correlation lanes (``corr_lane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let y[0..63] be the channel's 64 latest samples, y[63] the newest, and
+s_k = +1 where preamble bit k is 0 and -1 where it is 1 (bit k of the 64-bit
+word {``PRE_HI``, ``PRE_LO``}). Bit 0 is the first symbol of the preamble. Lane
+b (b = 0..NUM_BINS-1) uses the phase step
+
+.. code-block:: text
+
+   step_b = ((2b + 1 - NUM_BINS) · BIN_STEP) mod 1024
+
+and the rotation r(k) = (cs[φ], sn[φ]) with φ = ((k·step_b) mod 1024) >> 4,
+cs[i] = round(127·cos(2πi/64)) and sn[i] = round(127·sin(2πi/64)). The lane
+computes, exactly,
+
+.. code-block:: text
+
+   C_b = sum over k = 0..63 of  s_k · ( yi·cs + yq·sn ,  yq·cs - yi·sn )
+
+which is the correlation of y with the preamble rotated by -2π·step_b·k/1024.
+Every lane handles two taps per cycle, so a correlation takes 32 cycles.
+
+Magnitude and threshold (``corr_mag``, ``corr_cfar``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shared magnitude unit takes one lane result per cycle:
+
+.. code-block:: text
+
+   A = |C_b.re|,  B = |C_b.im|
+   mag = satu16((max(A, B) + (min(A, B) >> 1)) >> 12)
+
+Each channel has an energy estimate E[c] (16 bits, 0 after reset), updated when
+a sample of channel c arrives:
+
+.. code-block:: text
+
+   a    = (|yi| + |yq|) >> 1
+   E[c] = E[c] - (E[c] >> 3) + (a >> 3)
+
+The correlation of that sample uses the updated value. The threshold and the
+excess are
+
+.. code-block:: text
+
+   T = satu16((E[c] · CFAR_SCALE) >> 4)
+   m = mag - T   if mag > T,   else 0
+
+Dwell metrics (``corr_dwell``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dwell energy D[c][b] is the saturating 16-bit sum of m over the dwell's
+correlations of channel c in bin b. It is held in one 1P 256x16 RAM at word
+{parity, c, b} (parity of the dwell number, 1 bit; c, 4 bits; b, 3 bits), read,
+added and written back once per bin and correlation. A first-use flag per
+channel makes the first access of a dwell read zero, so no clear is needed. The
+running maximum M[c] = max over b of D[c][b] is kept in 16 registers.
+
+At ``dwell_end`` the 16 maxima are taken for the report and cleared. The report
+leaves on ``rpt_valid``, ``rpt_chan`` and ``rpt_metric`` in 16 consecutive
+cycles, channel 0 first, starting exactly ``REPORT_OFFSET`` = 128 cycles after
+the ``dwell_end`` cycle at the partition port. This is later than the last
+dwell-energy update of any sample of the ending dwell, so reports never miss a
+correlation.
+
+Partition configuration (``corr_cfg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PRE_LO``, ``PRE_HI``, ``BIN_STEP`` and ``CFAR_SCALE`` are written into shadow
+registers and applied together at the next ``dwell_end`` or at a write to the
+``APPLY`` address, whichever comes first. All partitions receive the same
+writes, so they change together. The top writes ``APPLY`` after every
+partition configuration write made while the channelizer is stopped, so the
+first dwell after the channelizer starts uses the loaded values.
+
+Hypothesis engine
+-----------------
+
+Metric file (``hyp_metric``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+64 registers of 16 bits hold the latest report of each channel. Report bus p
+writes entries 16p to 16p+15, so the four write ports never collide. Four read
+ports, one per family, each select one of the 64 entries every cycle.
+
+Family banks and sweep (``hyp_sweep``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hypothesis is a family f (0 to 3) and a hop index a (0 to 255). Word a of
+bank f holds the channel ch(f, a) in bits 31:26 and the score s(f, a) in bits
+25:0. Channels are loaded over AXI4-Lite and never changed by the engine.
+
+At the end of a dwell the sweep visits a = 0..255, all four families in each
+cycle. It reads word a on port A, computes
+
+.. code-block:: text
+
+   s' = min(2^26 - 1,  s(f, a) - (s(f, a) >> LEAK) + metric[ch(f, a)])
+
+and writes s' into the score field of word (a+1) mod 256 on port B with the bit
+mask, because the node moves one hop per dwell. Port B's write of a word always
+lands after port A's read of it, never in the same cycle. The channel of word
+(a+1) mod 256 is taken from the next read in the pipeline, and word 0's channel
+is kept from the start of the sweep for a = 255.
+
+``LEAK`` is at most 10. The fixed point of the update is about
+metric·2^LEAK < 65536·1024 = 2^26, so scores never wrap, and the saturation
+only acts on a value written over AXI4-Lite.
+
+The sweep of dwell d starts when the metric file holds all 64 reports of dwell
+d: its first metric read is in the cycle after the last metric write. It takes
+256 cycles.
+
+Ranking (``hyp_rank``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each sweep cycle gives four candidates (f, a, s'). The ranked list holds the
+eight largest s' of the sweep, largest first, merging four candidates per cycle
+in one cycle. A candidate displaces a list entry only with a strictly larger
+score, and among the four candidates of one cycle the lower family wins a tie.
+So equal scores rank in sweep order (a, then f). The list is emptied at the
+start of each sweep.
+
+Sequential test and tracking (``hyp_seqtest``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hypothesis is accepted when s' ≥ ``ACCEPT_THR`` and rejected when
+s' < ``REJECT_THR``; between the two it stays undecided. The engine keeps a
+list of up to eight followed hypotheses (f, hop). During the sweep, a candidate
+(f, a) that matches a followed entry (f, a) either removes it (rejected) or
+moves it to (f, (a+1) mod 256). Two cycles after the sweep ends, the first
+entry of the ranked list, in rank order, that is accepted and was not matched
+by a followed entry in this sweep gives the dwell's command, and is added to
+the followed list as (f, (a+1) mod 256) in its lowest free slot. If no slot is
+free, no command is sent. So at most one command leaves per dwell, a node that
+stays strong is commanded once, and a second node is commanded in the next
+dwell.
+
+The command word is
+
+=========  ======================================
+Bits       Field
+=========  ======================================
+31:30      family f
+29:22      next hop (a+1) mod 256
+21:16      channel ch(f, (a+1) mod 256)
+15:0       score s' bits 25:10
+=========  ======================================
+
+Retune link (``rt_out``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands enter a four-entry queue. A command that finds the queue full is
+dropped and counted (``RT_DROPS``). The head of the queue is shown on
+``rt_valid`` and ``rt_data`` from registers at the pins, and ``rt_ready``
+drives the pop and the output register's load directly.
+
+Dwell schedule, hold and enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep runs at a dwell end when ``ENG_EN`` and the channelizer were running
+and ``HOLD`` was clear when ``dwell_end`` was issued. A dwell end with
+``HOLD`` set skips its sweep, so the scores stay still for a consistent
+read-back. The first dwell end with ``HOLD`` clear after one or more skipped
+sweeps runs a clear sweep instead: it writes zero into every score (the channels
+are kept) and empties the followed list, and sends no command. The next dwell
+runs a normal sweep. A node keeps hopping while the schedule is held, so old
+scores would point at old hops and could send false commands.
+
+Retune latency
+~~~~~~~~~~~~~~
+
+The budget runs from the last report of a dwell at a partition port to
+``rt_valid`` with ``rt_ready`` high, and is at most 268 core cycles.
+
+=============================================  ======
+Step                                            Cycles
+=============================================  ======
+report transport to the metric file, write       2
+sweep of 256 read addresses                    256
+add, merge of the last four candidates           2
+sequential test and command selection            2
+transport to the east edge, output register      2
+spare                                            4
+=============================================  ======
+
+With samples every 8 cycles the last report of dwell d leaves the partitions a
+fixed number of cycles after the ``fe_valid`` of a fixed input sample; the
+interface specification gives this offset, so a testbench measures the latency
+at the ports.
+
+Throughput
+~~~~~~~~~~
+
+Every partition completes one correlation (all bins of one channel sample)
+every 32 cycles at the full input rate.
+
+Memories
+--------
+
+==========================  ==================================  =====  ==================================
+Instance                    Macro                               Count  Use
+==========================  ==================================  =====  ==================================
+``u_chz_pfb.u_delay0/1``    RM_IHPSG13_2P_256x32_c2_bm_bist     2      delay line, A read, B write
+``u_chz_pfb.u_coef``        RM_IHPSG13_1P_256x32_c2_bm_bist     1      coefficients
+``u_chz_reorder.u_buf0/1``  RM_IHPSG13_1P_64x64_c2_bm_bist      2      reorder ping-pong
+``u_hyp_sweep.u_bank0..3``  RM_IHPSG13_2P_256x32_c2_bm_bist     4      family banks, A read, B masked write
+``u_smp_in.u_bank0..3``     RM_IHPSG13_2P_256x32_c2_bm_bist     4 x 4  history, both ports read or B write
+``u_corr_dwell.u_ram``      RM_IHPSG13_1P_256x16_c2_bm_bist     1 x 4  dwell energy
+==========================  ==================================  =====  ==================================
+
+Every SRAM sits behind a wrapper (``sram_2p_256x32``, ``sram_1p_256x32``,
+``sram_1p_256x16``, ``sram_1p_64x64``) that ties the BIST ports to 0 and
+``A_DLY``/``B_DLY`` to 1 and registers the read data at the macro. Read data is
+available two cycles after the address is driven. The kit's SRAMs take 5.25 to
+5.45 ns from clock to data at the slow corner, so nothing stands between the
+macro output and the wrapper register.
+
+After ``rst_core_n`` is released, the core domain clears every SRAM word that it
+reads before writing (delay line, family banks) in an initialization sweep of
+256 cycles, and every partition clears its history banks in the same way after
+its own reset. The coefficient RAM must be loaded in full by software before
+the channelizer is started. No output depends on an SRAM word that has not
+been written since reset.
+
+Clocking, reset and test
+------------------------
+
+Each domain has its own reset synchronizer (``reset_sync``) through which
+assertion and release both pass, so every reset edge inside a domain is launched
+by that domain's clock. Flops that feed the other domain are reset
+synchronously. The partitions take ``rst_n`` from the top's core reset and pass
+it through a two-flop pipeline of their own. Clock gates are ``sg13g2_slgcp_1``
+behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+In the ``shift`` mode ``scan_mode`` holds every asynchronous reset inactive and
+``scan_en`` selects the scan path of the muxed-D scan flops. Eight chains stand
+at the top (``scan_in[7:0]``) and eight in each partition (bits 8p+15:8p+8 of
+the top's scan ports). The chains are stitched after placement.
+
+Floorplan
+---------
+
+The partition is about 815 um wide and 1,450 um tall. Its four history banks are
+turned to stand as two columns of two along its west and east edges (R90 and
+R270), with their pins facing a central band of about 500 um that holds the
+lanes. The dwell RAM is at the north end of the band. All ports are on the south
+edge in one cluster, 160 to 320 um from the west corner. The partition routes
+on Metal1 to Metal5 and has its grid on Metal5 and TopMetal1.
+
+The top is a rectangle of about 3.37 x 2.05 mm. The four partitions stand in one
+row along the north, 25 um apart. A strip of about 580 um along the south edge
+holds the top's own logic in a central band between two rows of SRAMs. The
+north row (three 2P banks and the coefficient RAM) faces south and the south
+row (three 2P banks and the two reorder RAMs) faces north. A 400 x 400 um
+keep-out at the south-west corner holds no cells and no routing below
+TopMetal2. The front-end pins are on the west edge above the keep-out, the
+retune link on the east edge, AXI4-Lite on the north edge and clocks, resets
+and scan on the south edge. The top routes on Metal1 to TopMetal1, and
+TopMetal2 carries chip power.
+
+Size
+~~~~
+
+The plan counts 16 um² per cell after scan, 20% added by the clock tree and
+repair, halos of 10 um and 62% utilization in the partitions. The 7 mm² die
+then leaves a partition about 1.18 mm², which holds about 23,000 cells.
+``NUM_BINS`` is the largest value from 2 to 6 whose partition fits that outline
+at 62%, set from the first synthesis and recorded with the run.
