@@ -1,7 +1,7 @@
 package hopacq_pkg;
 
   // sizing parameter, set from the first synthesis
-  localparam int NUM_BINS = 6;
+  localparam int NUM_BINS = 3;
 
   // channel plan
   localparam int NUM_CHANNELS = 64;
@@ -19,8 +19,5 @@ package hopacq_pkg;
 
   // report offset after dwell_end at the partition port
   localparam int REPORT_OFFSET = 128;
-
-  // sweep start after the top issues dwell_end
-  localparam int SWEEP_START = 0;
 
 endpackage
