@@ -104,7 +104,7 @@ Address            Name             Access  Side  Reset        Function
 0x0020             ``FE_DROPS``     R       core  0            front-end strobes dropped
 0x0024             ``RT_DROPS``     R       core  0            commands dropped at a full queue
 0x0028             ``DWELLS``       R       core  0            dwell ends issued
-0x002C             ``RETUNES``      R       core  0            commands queued
+0x002C             ``RETUNES``      R       core  0            commands made, dropped ones included
 0x0030             ``FRAMES``       R       core  0            frames dealt to the partitions
 0x1000 + 0x100·p   partition p      RW      core               64 words, the partition's register map;
 + 4·r                                                          a write goes to all four partitions,
@@ -208,7 +208,8 @@ is set. Accesses to control registers go on normally.
 A control reset alone stops the AXI4-Lite slave (no ready or valid is raised
 while it lasts) and returns every control register to its reset value, so the
 channelizer and the engine stop. The core domain drops a request that it has
-not yet carried out.
+not yet started. A family-bank access that was already waiting for the end of a
+sweep is still carried out, and its answer is discarded.
 
 With both resets asserted together, each domain does what it does alone.
 

@@ -63,7 +63,8 @@ the filter computes the branch output
 where x[i] is the complex input sample (sign-extended from 12 bits) and
 x[i] = 0 for i < 0. Coefficient RAM word w holds two coefficients: word
 64·j + k holds h[64·(2j) + k] in bits 15:0 and h[64·(2j+1) + k] in bits 31:16
-(j = 0..3). The delay line keeps the last 512 samples in two 2P 256x32 RAMs:
+(j = 0..3). Note that the sum pairs h[64t + k] with x[n - 64t], so a
+linear-phase prototype g is loaded as h[64t + k] = g[64t + 63 - k]. The delay line keeps the last 512 samples in two 2P 256x32 RAMs:
 sample i is held at entry i mod 512 (RAM (i mod 512) div 256, word i mod 256),
 with I in bits 15:0 and Q in bits 31:16. The filter has 8 cycles per sample:
 the newest tap comes from the input register and the other seven are read on
@@ -71,6 +72,12 @@ port A, one per cycle, while port B writes the new sample.
 
 The filter outputs v for branches k = 0..63 of frame m in order, one every 8
 cycles, as the FFT's input sequence d[0..63].
+
+The channelizer starts when ``CHZ_EN`` is first seen set: the delay line is
+cleared in 256 cycles, then the channelizer runs. It stops in the cycle after
+``CHZ_EN`` is cleared. A sample still in the filter is then lost, the FFT keeps
+its state until the next start, and a complete frame already in the reorder
+buffer is still dealt, so one more ``dwell_end`` can follow a stop.
 
 FFT (``chz_fft``)
 ~~~~~~~~~~~~~~~~~
@@ -106,7 +113,11 @@ adds one half and takes the floor. A complex product (ar, ai)·(wr, wi) gives
 
 After level 2, position p of d holds channel X[bitrev6(p)]. The pipeline emits
 positions p = 0..63 in order (bit-reversed channel order). It advances only on
-input samples, so frame m leaves as frame m+1 enters.
+input samples with a delay of 63 samples: position 0 of frame m leaves with the
+last sample of frame m, and positions 1 to 63 leave with samples 0 to 62 of
+frame m+1. Frame m is therefore complete once input sample 64(m+2) - 2 has been
+accepted. The saturations of the twiddle product never act, because no
+intermediate value reaches 2^17 in magnitude.
 
 Reorder and distribution (``chz_reorder``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +135,8 @@ Dwell timer (``dwell_timer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Frames are counted as they are dealt. A dwell is ``DWELL_LEN`` frames (a value of
-0 counts as 1). ``dwell_end`` is a one-cycle pulse that reaches all partition
+0 counts as 1). ``DWELL_LEN`` is compared as each frame is dealt, so a smaller
+value written during a dwell ends it at the next frame. ``dwell_end`` is a one-cycle pulse that reaches all partition
 ports in the same cycle, exactly 4 cycles after the ``smp_valid`` of partition
 3's channel 15 sample of the dwell's last frame. A sample belongs to the dwell
 whose ``dwell_end`` is the first one after its ``smp_valid`` cycle. Dwell d
@@ -200,22 +212,32 @@ The dwell energy D[c][b] is the saturating 16-bit sum of m over the dwell's
 correlations of channel c in bin b. It is held in one 1P 256x16 RAM at word
 {parity, c, b} (parity of the dwell number, 1 bit; c, 4 bits; b, 3 bits), read,
 added and written back once per bin and correlation. A first-use flag per
-channel makes the first access of a dwell read zero, so no clear is needed. The
-running maximum M[c] = max over b of D[c][b] is kept in 16 registers.
+channel and dwell parity makes the first access of a dwell read zero without
+reading the RAM, so no clear is needed. The bins of one correlation are updated
+one every two cycles. The running maximum M[c] = max over b of D[c][b] is kept
+in two sets of 16 registers, one for each dwell parity, so that late updates of
+the ending dwell still reach its report while the next dwell starts from zero.
 
-At ``dwell_end`` the 16 maxima are taken for the report and cleared. The report
+At ``dwell_end`` the maxima of the new parity are cleared. The report
 leaves on ``rpt_valid``, ``rpt_chan`` and ``rpt_metric`` in 16 consecutive
 cycles, channel 0 first, starting exactly ``REPORT_OFFSET`` = 128 cycles after
 the ``dwell_end`` cycle at the partition port. This is later than the last
 dwell-energy update of any sample of the ending dwell, so reports never miss a
-correlation.
+correlation. Every ``dwell_end`` gives a report, including the first one after
+reset, and ``rpt_chan`` and ``rpt_metric`` are 0 while ``rpt_valid`` is low.
+With the last sample of a dwell arriving 1 to 28 cycles before ``dwell_end``,
+its last dwell-energy write comes at most 82 cycles after ``dwell_end``.
 
 Partition configuration (``corr_cfg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``PRE_LO``, ``PRE_HI``, ``BIN_STEP`` and ``CFAR_SCALE`` are written into shadow
 registers and applied together at the next ``dwell_end`` or at a write to the
-``APPLY`` address, whichever comes first. All partitions receive the same
+``APPLY`` address, whichever comes first. A correlation uses the values that
+were applied when its sample arrived, so every sample of a dwell is matched with
+that dwell's settings, although the correlation of the last channel of a dwell
+runs after its ``dwell_end``. A shadow write in the cycle of a ``dwell_end``
+waits for the next apply. All partitions receive the same
 writes, so they change together. The top writes ``APPLY`` after every
 partition configuration write made while the channelizer is stopped, so the
 first dwell after the channelizer starts uses the loaded values.
@@ -251,8 +273,9 @@ lands after port A's read of it, never in the same cycle. The channel of word
 is kept from the start of the sweep for a = 255.
 
 ``LEAK`` is at most 10. The fixed point of the update is about
-metric·2^LEAK < 65536·1024 = 2^26, so scores never wrap, and the saturation
-only acts on a value written over AXI4-Lite.
+metric·2^LEAK < 65536·1024 = 2^26, so scores never wrap. With ``LEAK`` at most
+10 the largest result is exactly 2^26 - 1 even from a full-scale score written
+over AXI4-Lite, so the saturation is a guard that never acts.
 
 The sweep of dwell d starts when the metric file holds all 64 reports of dwell
 d: its first metric read is in the cycle after the last metric write. It takes
@@ -305,8 +328,9 @@ drives the pop and the output register's load directly.
 Dwell schedule, hold and enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A sweep runs at a dwell end when ``ENG_EN`` and the channelizer were running
-and ``HOLD`` was clear when ``dwell_end`` was issued. A dwell end with
+A sweep runs at a dwell end when ``ENG_EN`` was set, the channelizer was
+running and ``HOLD`` was clear when ``dwell_end`` was issued. Every dwell end
+with ``HOLD`` set counts as skipped, whatever the enables. A dwell end with
 ``HOLD`` set skips its sweep, so the scores stay still for a consistent
 read-back. The first dwell end with ``HOLD`` clear after one or more skipped
 sweeps runs a clear sweep instead: it writes zero into every score (the channels
@@ -331,10 +355,14 @@ transport to the east edge, output register      2
 spare                                            4
 =============================================  ======
 
-With samples every 8 cycles the last report of dwell d leaves the partitions a
-fixed number of cycles after the ``fe_valid`` of a fixed input sample; the
-interface specification gives this offset, so a testbench measures the latency
-at the ports.
+With a sample accepted every 8 cycles, ``dwell_end`` of dwell d reaches the
+partitions 17 cycles after the ``fe_valid`` of input sample
+B_d = 64·((d+1)·DWELL_LEN + 2) at the pins, and the last report leaves them
+160 cycles after that strobe. A testbench therefore measures the latency at the
+ports as the cycle of ``rt_valid`` minus the cycle of that strobe minus 160.
+The design gives 264 cycles: the last report at T, the last metric write at
+T+1, the first metric read at T+2, the ranked list complete at T+260, the
+command at T+262 and ``rt_valid`` at T+264.
 
 Throughput
 ~~~~~~~~~~
@@ -413,4 +441,9 @@ The plan counts 16 um² per cell after scan, 20% added by the clock tree and
 repair, halos of 10 um and 62% utilization in the partitions. The 7 mm² die
 then leaves a partition about 1.18 mm², which holds about 23,000 cells.
 ``NUM_BINS`` is the largest value from 2 to 6 whose partition fits that outline
-at 62%, set from the first synthesis and recorded with the run.
+at 62%, set from the first synthesis and recorded with the run. A lane came to
+about 5,400 cells (60,000 um²) at its first synthesis, far more than the plan's
+estimate, and the partition with scan to about 333,000 um² of cells with three
+bins and 438,000 um² with four. Three bins fit the partition's free area of
+about 730,000 um² at 62% with the tree and repair added, and four do not, so
+``NUM_BINS`` is 3. With an odd count the centre lane has a phase step of zero.
