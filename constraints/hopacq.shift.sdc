@@ -1,0 +1,50 @@
+# clocks
+# the tester drives both clock ports at 20 MHz with their rising edges together
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+create_clock -name clk_ctrl -period 50.0 [get_ports clk_ctrl]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# shift mode: every scan flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# and the asynchronous resets are held inactive
+set_case_analysis 1 [get_ports scan_mode]
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ctrl [at_mean_arrival clk_ctrl]
+
+# scan chains
+set_input_delay {*}$core -max 10.0 [get_ports scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in]
+set_output_delay {*}$core -max 10.0 [get_ports scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out]
+
+# functional ports, strobed by the tester like the scan ports
+set_input_delay {*}$core -max 10.0 [get_ports {fe_valid fe_i fe_q rt_ready}]
+set_input_delay {*}$core -min 0.0 [get_ports {fe_valid fe_i fe_q rt_ready}]
+set_output_delay {*}$core -max 10.0 [get_ports {rt_valid rt_data}]
+set_output_delay {*}$core -min 0.0 [get_ports {rt_valid rt_data}]
+set_input_delay {*}$ctrl -max 10.0 [get_ports s_axi_* -filter "direction == input"]
+set_input_delay {*}$ctrl -min 0.0 [get_ports s_axi_* -filter "direction == input"]
+set_output_delay {*}$ctrl -max 10.0 [get_ports s_axi_* -filter "direction == output"]
+set_output_delay {*}$ctrl -min 0.0 [get_ports s_axi_* -filter "direction == output"]
+
+# resets
+# rst_core_n and rst_ctrl_n change with no relation to either clock and enter a synchronizer in
+# their own domain, so they have no input delay. the bound keeps their wires within a core cycle
+set_max_delay 6.51 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
+# a reset port has no launching edge to hold against
+set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]

@@ -1,0 +1,38 @@
+# clocks
+create_clock -name clk_core -period 6.51 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# functional mode holds the scan muxes and clock gate test enables off
+set_case_analysis 0 [get_ports scan_en]
+# and lets the reset through
+set_case_analysis 0 [get_ports scan_mode]
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# every port is registered here and at the top, so the 6.31 ns left of a core cycle after
+# setup uncertainty is split evenly: 3.15 ns outside the partition, 3.16 ns inside
+set inputs [get_ports {rst_n smp_valid smp_chan smp_i smp_q dwell_end cfg_we cfg_addr cfg_wdata}]
+set_input_delay {*}$core -max 3.15 $inputs
+set_input_delay {*}$core -min 0.0 $inputs
+set_output_delay {*}$core -max 3.15 [get_ports {cfg_rdata rpt_valid rpt_chan rpt_metric}]
+set_output_delay {*}$core -min 0.0 [get_ports {cfg_rdata rpt_valid rpt_chan rpt_metric}]
+
+# scan data ports are idle here and take the same budget
+set_input_delay {*}$core -max 3.15 [get_ports scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in]
+set_output_delay {*}$core -max 3.15 [get_ports scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out]

@@ -1,0 +1,79 @@
+include = "signoff/hopacq.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_ctrl"]]
+
+[files]
+synth = "build/hopacq/1_synth.v"
+def = "build/hopacq/5_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hopacq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hopacq.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "hopacq_corr"
+lef = "build/hopacq_corr/abstract/hopacq_corr.lef"
+lib = { slow = "build/hopacq_corr/abstract/hopacq_corr_slow.lib", typical = "build/hopacq_corr/abstract/hopacq_corr_typ.lib", fast = "build/hopacq_corr/abstract/hopacq_corr_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after a first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is an outside pin with no clock; it enters a three-stage synchronizer on clk_core and only the last stage resets the domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ctrl_n"]
+modes = ["func"]
+reason = "the control reset is an outside pin with no clock; it enters a three-stage synchronizer on clk_ctrl and only the last stage resets the domain"
+
+# scan data ports are idle in func and keep half a core cycle outside
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+# in shift the tester strobes the functional ports like the scan ports
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rt_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
