@@ -1,0 +1,22 @@
+# fuse bank keep-out: no cells, and no routing below TopMetal2
+create_blockage -region $keepout
+cut_rows_in $keepout
+foreach layer $keepout_layers {
+    create_obstruction -region $keepout -layer $layer
+}
+
+# Channels between and beside the partitions carry the configuration nets and their repeaters.
+# Soft blockages keep the placer's logic out of them while buffers may still go in.
+set partition_boxes [lsort -real -index 0 [lmap inst [instances_of $block hopacq_corr] {rect_um $block [$inst getBBox]}]]
+lassign [core_rect $block] core_x0 core_y0 core_x1 core_y1
+set edges [list $core_x0]
+foreach box $partition_boxes {
+    lappend edges [expr {[lindex $box 0] - $partition_halo}] [expr {[lindex $box 2] + $partition_halo}]
+}
+lappend edges $core_x1
+set channel_y0 [expr {[lindex $partition_boxes 0 1] - $partition_halo}]
+foreach {x0 x1} $edges {
+    if {$x1 - $x0 > 1.0} {
+        create_blockage -region [list $x0 $channel_y0 $x1 $core_y1] -soft
+    }
+}
