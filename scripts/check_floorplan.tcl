@@ -1,11 +1,33 @@
 set failures 0
 
-proc result {ok item figure} {
-    global failures
-    if {!$ok} {
-        incr failures
+# a miss listed in signoff/pending as floorplan.LEVEL.ITEM stays open, and a
+# listed item that passes fails, so the list cannot go stale
+set pending {}
+if {[file readable signoff/pending]} {
+    set pending_file [open signoff/pending]
+    foreach line [split [read $pending_file] "\n"] {
+        if {[regexp {^(floorplan\.\S+)} $line -> key]} {
+            lappend pending $key
+        }
     }
-    puts [format "%s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
+    close $pending_file
+}
+
+proc result {ok item figure} {
+    global failures pending
+    set key "floorplan.$::env(LEVEL).[string map {" " _} $item]"
+    set listed [expr {$key in $pending}]
+    if {$ok && $listed} {
+        incr failures
+        puts [format "%s %-34s %s" FAIL $item "$figure, but listed as pending ($key)"]
+    } elseif {!$ok && $listed} {
+        puts [format "%s %-34s %s" OPEN $item "$figure (pending: $key)"]
+    } else {
+        if {!$ok} {
+            incr failures
+        }
+        puts [format "%s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
+    }
 }
 
 proc give_up {message} {

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at the
+slow corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty, on
+``clk_core`` unless stated. Area is standard-cell area without fill. A dash
+means that the stage was not reached or the figure was not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - R1
+     - hopacq_corr
+     - working tree before a06ff71
+     - synthesis, NUM_BINS 2 to 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 273,000 to 519,000
+     - :doc:`r01_trial_synthesis`
+   * - R2
+     - hopacq_corr
+     - 75383e0
+     - synthesis, NUM_BINS 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 328,231
+     - :doc:`r01_trial_synthesis`
+   * - R2
+     - hopacq
+     - 75383e0
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 584,440
+     - :doc:`r01_trial_synthesis`
+   * - R3
+     - hopacq_corr
+     - 9e03230
+     - placement
+     - +0.090
+     - 0.00
+     - -
+     - -
+     - -
+     - 391,513
+     - :doc:`r03_first_placement`
+   * - R3
+     - hopacq
+     - 9e03230
+     - placement
+     - -1.121
+     - -11.25
+     - -
+     - -
+     - -
+     - 836,718
+     - :doc:`r03_first_placement`
