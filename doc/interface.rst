@@ -114,8 +114,12 @@ Address            Name             Access  Side  Reset        Function
 + 4·a
 =================  ===============  ======  ====  ===========  ==========================================
 
-Every other address answers DECERR. Bits not listed read as 0 and are ignored
-on write. The counters are 32 bits and wrap.
+Every other address answers DECERR, which is checked before the write strobes.
+Bits not listed read as 0 and are ignored on write. A write to a read-only
+register answers OKAY and has no effect. A read that answers SLVERR or DECERR
+returns 0. ``LEAK`` takes ``wdata[3:0]``, so a write of 0x1B stores 10 and a
+write of 0x10 stores 0. The counters are 32 bits and wrap. ``STATUS`` is
+sampled in the control domain and is one control cycle old.
 
 ``STATUS`` bits: 0 ``CORE_READY`` (core domain out of reset and initialized),
 1 ``CHZ_RUN`` (channelizer running), 2 ``HELD`` (the last dwell end skipped its
@@ -128,7 +132,9 @@ core reset stopped.
 
 The coefficient window answers SLVERR while ``CHZ_EN`` is set. A family bank
 access waits until a running sweep has ended, then completes. A family bank
-write sets the whole word.
+write sets the whole word. A threshold written to ``ACCEPT_THR`` or
+``REJECT_THR`` is used from the next sweep that starts at least four core cycles
+after the write completes.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~

@@ -320,8 +320,11 @@ Bits       Field
 Retune link (``rt_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Commands enter a four-entry queue. A command that finds the queue full is
-dropped and counted (``RT_DROPS``). The head of the queue is shown on
+Commands enter a four-entry queue behind the output register, so up to five
+commands are held while the link is not ready. A command that finds the four
+queue entries full is dropped and counted (``RT_DROPS``), even if one leaves in
+the same cycle. A command into an empty queue is not passed straight to the
+output register, so it reaches ``rt_valid`` two cycles after it is made. The head of the queue is shown on
 ``rt_valid`` and ``rt_data`` from registers at the pins, and ``rt_ready``
 drives the pop and the output register's load directly.
 
