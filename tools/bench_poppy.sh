@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Run every run of the top-level testbench in Poppy, in four states.
-# Usage: tools/bench_poppy.sh [NAME_FILTER]
-# RANDOM_START=N starts the design's registers from seed N instead of X.
+# usage: tools/bench_poppy.sh [NAME_FILTER]
+# RANDOM_START=N starts the design's registers from seed N instead of X
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -34,8 +33,8 @@ for args in "${runs[@]}"; do
     printf '%-28s pass\n' "$name"
   else
     failed=$((failed + 1))
-    printf '%-28s FAIL  exit %d  %s\n' "$name" "$status" \
-      "$(grep -m1 '^ERROR\|BENCH FAIL' "$log" || echo "$last")"
+    printf '%-28s FAIL  exit %d, %s, first error: %s\n' "$name" "$status" "$last" \
+      "$(grep -m1 '^ERROR' "$log" || echo none)"
   fi
 done
 echo "$passed passed, $failed failed"
