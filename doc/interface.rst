@@ -132,9 +132,9 @@ core reset stopped.
 
 The coefficient window answers SLVERR while ``CHZ_EN`` is set. A family bank
 access waits until a running sweep has ended, then completes. A family bank
-write sets the whole word. A threshold written to ``ACCEPT_THR`` or
-``REJECT_THR`` is used from the next sweep that starts at least four core cycles
-after the write completes.
+write sets the whole word. Each sweep takes ``ACCEPT_THR`` and
+``REJECT_THR`` as they stand in the cycle before its first candidate, so a
+threshold written during a sweep is used from the next sweep.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~

@@ -395,6 +395,7 @@ module hopacq
   logic        sweep_clear;
   logic        list_valid;
   logic [RANK_DEPTH-1:0] list_used;
+  logic [RANK_DEPTH-1:0] list_accept;
   logic [RANK_DEPTH-1:0][1:0] list_family;
   logic [RANK_DEPTH-1:0][7:0] list_hop;
   logic [RANK_DEPTH-1:0][25:0] list_score;
@@ -442,6 +443,7 @@ module hopacq
   hyp_rank u_hyp_rank (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .accept_thr   (ctrl_accept_thr),
     .cand_valid   (cand_valid),
     .cand_first   (cand_first),
     .cand_last    (cand_last),
@@ -450,6 +452,7 @@ module hopacq
     .cand_next_ch (cand_next_ch),
     .list_valid   (list_valid),
     .list_used    (list_used),
+    .list_accept  (list_accept),
     .list_family  (list_family),
     .list_hop     (list_hop),
     .list_score   (list_score),
@@ -459,7 +462,6 @@ module hopacq
   hyp_seqtest u_hyp_seqtest (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .accept_thr   (ctrl_accept_thr),
     .reject_thr   (ctrl_reject_thr),
     .sweep_clear  (sweep_clear),
     .cand_valid   (cand_valid),
@@ -467,6 +469,7 @@ module hopacq
     .cand_score   (cand_score),
     .list_valid   (list_valid),
     .list_used    (list_used),
+    .list_accept  (list_accept),
     .list_family  (list_family),
     .list_hop     (list_hop),
     .list_score   (list_score),

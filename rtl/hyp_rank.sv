@@ -3,6 +3,7 @@ module hyp_rank
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic [SCORE_BITS-1:0]                   accept_thr,
   input  logic                                    cand_valid,
   input  logic                                    cand_first,
   input  logic                                    cand_last,
@@ -11,16 +12,58 @@ module hyp_rank
   input  logic [NUM_FAMILIES-1:0][5:0]            cand_next_ch,
   output logic                                    list_valid,
   output logic [RANK_DEPTH-1:0]                   list_used,
+  output logic [RANK_DEPTH-1:0]                   list_accept,
   output logic [RANK_DEPTH-1:0][1:0]              list_family,
   output logic [RANK_DEPTH-1:0][7:0]              list_hop,
   output logic [RANK_DEPTH-1:0][SCORE_BITS-1:0]   list_score,
   output logic [RANK_DEPTH-1:0][5:0]              list_next_ch
 );
 
+  // score order by groups of seven bits, whose compares run side by side
+  // A plain >= is built as one ripple chain of 26 gates, which leaves the
+  // merge too deep for the cycle once placed.
+  localparam int GROUP = 7;
+  localparam int GROUPS = (SCORE_BITS + GROUP - 1) / GROUP;
+
+  function automatic logic at_least(input logic [SCORE_BITS-1:0] a, input logic [SCORE_BITS-1:0] b);
+    logic [GROUPS*GROUP-1:0] wide_a;
+    logic [GROUPS*GROUP-1:0] wide_b;
+    logic                    result;
+    wide_a = (GROUPS*GROUP)'(a);
+    wide_b = (GROUPS*GROUP)'(b);
+    result = wide_a[GROUP-1:0] >= wide_b[GROUP-1:0];
+    for (int g = 1; g < GROUPS; g++) begin
+      result = wide_a[g*GROUP +: GROUP] > wide_b[g*GROUP +: GROUP]
+            || (wide_a[g*GROUP +: GROUP] == wide_b[g*GROUP +: GROUP] && result);
+    end
+    return result;
+  endfunction
+
+  // accept threshold
+  // The copy holds while the candidates arrive, so that a sweep decides with
+  // the one value held in the cycle before its first candidate.
+  logic [SCORE_BITS-1:0] accept_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_level <= '0;
+    end else if (!cand_valid) begin
+      accept_level <= accept_thr;
+    end
+  end
+
   // entries carried over from earlier cycles of this sweep
-  logic [RANK_DEPTH-1:0] kept;
+  logic [RANK_DEPTH-1:0]   kept;
+  logic [NUM_FAMILIES-1:0] cand_accept;
 
   assign kept = list_used & {RANK_DEPTH{~cand_first}};
+
+  // accept decision, carried with each entry
+  always_comb begin
+    for (int f = 0; f < NUM_FAMILIES; f++) begin
+      cand_accept[f] = at_least(cand_score[f], accept_level);
+    end
+  end
 
   // pairwise order
   // An entry stays ahead of a candidate with an equal score, and of two
@@ -31,13 +74,13 @@ module hyp_rank
   always_comb begin
     for (int j = 0; j < RANK_DEPTH; j++) begin
       for (int f = 0; f < NUM_FAMILIES; f++) begin
-        entry_ahead[j][f] = kept[j] && list_score[j] >= cand_score[f];
+        entry_ahead[j][f] = kept[j] && at_least(list_score[j], cand_score[f]);
       end
     end
     cand_before = '0;
     for (int f = 0; f < NUM_FAMILIES; f++) begin
       for (int g = 0; g < f; g++) begin
-        cand_before[f][g] = cand_score[g] >= cand_score[f];
+        cand_before[f][g] = at_least(cand_score[g], cand_score[f]);
       end
     end
     for (int f = 0; f < NUM_FAMILIES; f++) begin
@@ -92,6 +135,7 @@ module hyp_rank
 
   // slot multiplexers
   logic [RANK_DEPTH-1:0]                 next_used;
+  logic [RANK_DEPTH-1:0]                 next_accept;
   logic [RANK_DEPTH-1:0][1:0]            next_family;
   logic [RANK_DEPTH-1:0][7:0]            next_hop;
   logic [RANK_DEPTH-1:0][SCORE_BITS-1:0] next_score;
@@ -100,6 +144,7 @@ module hyp_rank
   always_comb begin
     for (int k = 0; k < RANK_DEPTH; k++) begin
       next_used[k]    = 1'b0;
+      next_accept[k]  = 1'b0;
       next_family[k]  = '0;
       next_hop[k]     = '0;
       next_score[k]   = '0;
@@ -107,6 +152,7 @@ module hyp_rank
       for (int j = 0; j < RANK_DEPTH; j++) begin
         if (entry_to[k][j]) begin
           next_used[k]    = next_used[k] | kept[j];
+          next_accept[k]  = next_accept[k] | list_accept[j];
           next_family[k]  = next_family[k] | list_family[j];
           next_hop[k]     = next_hop[k] | list_hop[j];
           next_score[k]   = next_score[k] | list_score[j];
@@ -116,6 +162,7 @@ module hyp_rank
       for (int f = 0; f < NUM_FAMILIES; f++) begin
         if (cand_to[k][f]) begin
           next_used[k]    = 1'b1;
+          next_accept[k]  = next_accept[k] | cand_accept[f];
           next_family[k]  = next_family[k] | 2'(f);
           next_hop[k]     = next_hop[k] | cand_hop;
           next_score[k]   = next_score[k] | cand_score[f];
@@ -129,12 +176,14 @@ module hyp_rank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_used    <= '0;
+      list_accept  <= '0;
       list_family  <= '0;
       list_hop     <= '0;
       list_score   <= '0;
       list_next_ch <= '0;
     end else if (cand_valid) begin
       list_used    <= next_used;
+      list_accept  <= next_accept;
       list_family  <= next_family;
       list_hop     <= next_hop;
       list_score   <= next_score;

@@ -3,7 +3,6 @@ module hyp_seqtest
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
-  input  logic [SCORE_BITS-1:0]                   accept_thr,
   input  logic [SCORE_BITS-1:0]                   reject_thr,
   input  logic                                    sweep_clear,
   input  logic                                    cand_valid,
@@ -11,6 +10,7 @@ module hyp_seqtest
   input  logic [NUM_FAMILIES-1:0][SCORE_BITS-1:0] cand_score,
   input  logic                                    list_valid,
   input  logic [RANK_DEPTH-1:0]                   list_used,
+  input  logic [RANK_DEPTH-1:0]                   list_accept,
   input  logic [RANK_DEPTH-1:0][1:0]              list_family,
   input  logic [RANK_DEPTH-1:0][7:0]              list_hop,
   input  logic [RANK_DEPTH-1:0][SCORE_BITS-1:0]   list_score,
@@ -25,21 +25,64 @@ module hyp_seqtest
   logic [TRACK_DEPTH-1:0][1:0] track_family;
   logic [TRACK_DEPTH-1:0][7:0] track_hop;
 
+  // score order by groups of seven bits, whose compares run side by side
+  localparam int GROUP = 7;
+  localparam int GROUPS = (SCORE_BITS + GROUP - 1) / GROUP;
+
+  function automatic logic at_least(input logic [SCORE_BITS-1:0] a, input logic [SCORE_BITS-1:0] b);
+    logic [GROUPS*GROUP-1:0] wide_a;
+    logic [GROUPS*GROUP-1:0] wide_b;
+    logic                    result;
+    wide_a = (GROUPS*GROUP)'(a);
+    wide_b = (GROUPS*GROUP)'(b);
+    result = wide_a[GROUP-1:0] >= wide_b[GROUP-1:0];
+    for (int g = 1; g < GROUPS; g++) begin
+      result = wide_a[g*GROUP +: GROUP] > wide_b[g*GROUP +: GROUP]
+            || (wide_a[g*GROUP +: GROUP] == wide_b[g*GROUP +: GROUP] && result);
+    end
+    return result;
+  endfunction
+
+  // reject threshold, held like the accept threshold in the ranking
+  logic [SCORE_BITS-1:0] reject_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reject_level <= '0;
+    end else if (!cand_valid) begin
+      reject_level <= reject_thr;
+    end
+  end
+
   // sweep matches
   // A matched entry moves to the next hop, which the sweep reaches in the
   // next cycle, so it takes part in no further match until the list is done.
-  logic [NUM_FAMILIES-1:0] below_reject;
-  logic [TRACK_DEPTH-1:0]  track_hit;
-  logic [7:0]              cand_hop_next;
+  logic [TRACK_DEPTH-1:0] track_hit;
+  logic [7:0]             cand_hop_next;
 
   assign cand_hop_next = cand_hop + 8'd1;
 
   always_comb begin
-    for (int f = 0; f < NUM_FAMILIES; f++) begin
-      below_reject[f] = cand_score[f] < reject_thr;
-    end
     for (int t = 0; t < TRACK_DEPTH; t++) begin
       track_hit[t] = cand_valid && track_valid[t] && !track_matched[t] && track_hop[t] == cand_hop;
+    end
+  end
+
+  // A rejected match is removed one cycle late, from the registered compare.
+  // The entry is already marked matched by then, so it takes part in no
+  // match, and the free slots are not read before the cycle after the list.
+  logic [NUM_FAMILIES-1:0] cand_rejected;
+  logic [TRACK_DEPTH-1:0]  track_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_rejected <= '0;
+      track_checked <= '0;
+    end else begin
+      for (int f = 0; f < NUM_FAMILIES; f++) begin
+        cand_rejected[f] <= !at_least(cand_score[f], reject_level);
+      end
+      track_checked <= track_hit;
     end
   end
 
@@ -52,7 +95,7 @@ module hyp_seqtest
 
   always_comb begin
     for (int k = 0; k < RANK_DEPTH; k++) begin
-      accepted[k] = list_used[k] && list_score[k] >= accept_thr;
+      accepted[k] = list_used[k] && list_accept[k];
       followed[k] = 1'b0;
       for (int t = 0; t < TRACK_DEPTH; t++) begin
         followed[k] = followed[k] | (track_matched[t] && track_family[t] == list_family[k] && track_hop[t] == list_hop[k] + 8'd1);
@@ -132,7 +175,6 @@ module hyp_seqtest
     end else begin
       for (int t = 0; t < TRACK_DEPTH; t++) begin
         if (track_hit[t]) begin
-          track_valid[t]   <= ~below_reject[track_family[t]];
           track_matched[t] <= 1'b1;
           track_hop[t]     <= cand_hop_next;
         end else if (list_valid) begin
@@ -141,6 +183,9 @@ module hyp_seqtest
           track_valid[t]  <= 1'b1;
           track_family[t] <= chosen_family;
           track_hop[t]    <= chosen_hop_next;
+        end
+        if (track_checked[t] && cand_rejected[track_family[t]]) begin
+          track_valid[t] <= 1'b0;
         end
       end
     end
