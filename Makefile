@@ -20,7 +20,7 @@ help:
 	@echo "make test-model      reference model tests"
 	@echo "make cases           regenerate tests/cases from the model"
 	@echo "make bench           sign-off checks lock, design and bench at both levels"
-	@echo "make mutants         sign-off mutant check at the top"
+	@echo "make mutants         sign-off mutant check at both levels"
 	@echo "make synth LEVEL=L   synthesis of one level (hopacq_corr or hopacq)"
 	@echo "make place-all       both levels through placement, partition first"
 	@echo "make early           sign-off constraint check on both placed levels"
@@ -47,6 +47,7 @@ bench:
 	$(SIGNOFF) run signoff/hopacq.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq-bench
 
 mutants:
+	$(SIGNOFF) run signoff/hopacq_corr.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq_corr-mutants
 	$(SIGNOFF) run signoff/hopacq.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq-mutants
 
 # constraints and taps on the placed layouts
@@ -60,4 +61,4 @@ equivalence-all:
 	$(MAKE) equivalence LEVEL=hopacq_corr
 	$(MAKE) equivalence LEVEL=hopacq
 
-ci: test-model check-cases bench place-all check-floorplan-all test-check-floorplan early equivalence-all
+ci: test-model check-cases bench mutants place-all check-floorplan-all test-check-floorplan early equivalence-all

@@ -75,3 +75,14 @@ means that the stage was not reached or the figure was not measured.
      - -
      - 836,718
      - :doc:`r03_first_placement`
+   * - R4
+     - hopacq
+     - 2d7a40d
+     - placement
+     - +0.191
+     - 0.00
+     - -
+     - -
+     - -
+     - 864,558
+     - :doc:`r04_top_threshold_paths`
