@@ -123,6 +123,11 @@ def in_dwell(dwell, dwell_len, before_end=None):
     return model.FRAME_LEN * ((dwell + 1) * dwell_len + 2) - before_end
 
 
+def in_sweep(dwell, dwell_len):
+    """Sample in the middle of the window in which the sweep of dwell d runs."""
+    return model.FRAME_LEN * ((dwell + 1) * dwell_len + 2) + sum(model.SWEEP_WINDOW) // 2
+
+
 def partition_write(register, value):
     return model.ADDR_PARTITION + 4 * register, value
 
@@ -196,10 +201,12 @@ def node_scores(case, record):
     return {node.name: int(record.updated[node.family, node.hop(record.dwell)]) for node in case.nodes}
 
 
-def best_other_score(case, record):
+def best_other_score(case, record, preloaded=()):
     mask = np.ones(record.updated.shape, dtype=bool)
     for node in case.nodes:
         mask[node.family, node.hop(record.dwell)] = False
+    for family, hop, _ in preloaded:
+        mask[family, (hop + record.dwell) % model.HOPS_PER_FAMILY] = False
     return int(record.updated[mask].max())
 
 
@@ -372,7 +379,54 @@ def hold_release(num_bins):
     return case
 
 
-CASES = [workload, saturation, config_traffic, hold_release, multi_node]
+def rank_order(num_bins):
+    rng = np.random.RandomState(1006)
+    dwell_len, dwells = 4, 12
+    count = num_samples(dwell_len, dwells)
+    tables = family_tables(rng)
+    pre_lo, pre_hi = preamble_words(rng, dwell_len)
+    samples = quantize(noise(rng, 100.0, count))
+
+    # eight preloaded hypotheses (family, hop, score) in rank order, where hops near the
+    # end of the sweep meet the threshold writes after they have landed
+    strong = [(2, 40, 8_000_000), (0, 120, 7_000_000), (3, 249, 6_000_000), (1, 210, 5_000_000),
+              (3, 215, 4_000_000), (0, 5, 3_200_000), (1, 90, 2_600_000), (2, 170, 2_000_000)]
+    low, high = 1_000_000, 9_000_000
+    setup = setup_writes(prototype_filter(), tables, [pre_lo, pre_hi, 4, 10], 10, low, 0, dwell_len)
+    for family, hop, score in strong:
+        setup = replace_write(setup, *family_write(family, hop, int(tables[family, hop]), score))
+
+    # both threshold writes land during a sweep and count from the next one
+    events = [
+        (in_sweep(3, dwell_len), model.ADDR_ACCEPT_THR, high),
+        (in_sweep(5, dwell_len), model.ADDR_ACCEPT_THR, low),
+        (in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD),
+    ]
+    case = Case("rank_order", dwell_len, dwells, samples, setup, events)
+    result = case.run(num_bins)
+
+    # one command per dwell, each from the next rank position, none while the high threshold holds
+    positions = []
+    for dwell, word in result.commands:
+        family, hop = word >> 30, ((word >> 22) - 1) & 0xFF
+        positions.append((dwell, [(f, a) for f, a, _ in result.dwells[dwell].ranked].index((family, hop))))
+    if positions != list(zip([0, 1, 2, 3, 6, 7, 8, 9], range(8))):
+        raise RuntimeError(f"rank_order: commands at (dwell, rank) {positions}")
+    others = max(best_other_score(case, record, strong) for record in swept(result))
+    if others >= low:
+        raise RuntimeError(f"rank_order: another hypothesis reaches {others}")
+
+    # taken at once, the writes would change the commands of dwells 3 and 5
+    at_once = [(in_dwell(d, dwell_len), a, v) for d, (_, a, v) in zip((3, 5), events)] + events[2:]
+    receiver = model.Receiver(num_bins)
+    for addr, data in setup:
+        receiver.write(addr, data)
+    if receiver.run(samples, at_once).commands == result.commands:
+        raise RuntimeError("rank_order: the threshold writes change nothing")
+    return case
+
+
+CASES = [workload, saturation, config_traffic, hold_release, multi_node, rank_order]
 
 
 # case files

@@ -44,6 +44,12 @@ PARTITION_MASKS = (0xFFFFFFFF, 0xFFFFFFFF, 0x3FF, 0xFF)
 # samples between a dwell end and any event, so the exact offset never matters
 EVENT_GUARD = 128
 
+# A threshold write may instead land inside the sweep of dwell d, which runs
+# about 21 to 52 samples after B(d). The sweep keeps the values it started
+# with, so the write counts from dwell d + 1 like any event after B(d).
+SWEEP_EVENTS = (ADDR_ACCEPT_THR, ADDR_REJECT_THR)
+SWEEP_WINDOW = (24, 44)
+
 
 def read_num_bins(path=PACKAGE):
     text = Path(path).read_text()
@@ -443,9 +449,11 @@ class Receiver:
         dwell_len = max(self.dwell_len, 1)
         dwells = frames // dwell_len
 
-        for index, _, _ in events:
+        for index, addr, _ in events:
             for dwell in range(dwells):
-                if abs(index - self.dwell_end_sample(dwell)) < EVENT_GUARD:
+                offset = index - self.dwell_end_sample(dwell)
+                in_sweep = addr in SWEEP_EVENTS and SWEEP_WINDOW[0] <= offset <= SWEEP_WINDOW[1]
+                if abs(offset) < EVENT_GUARD and not in_sweep:
                     raise ValueError(f"event at sample {index} too close to the end of dwell {dwell}")
 
         history_re = np.concatenate([np.zeros((PREAMBLE_LEN - 1, NUM_CHANNELS), dtype=np.int64), y_re[:frames]])

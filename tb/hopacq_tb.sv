@@ -822,6 +822,8 @@ module hopacq_tb;
   bit samples_stop = 1'b0;
   int extra_strobes = 0;
   int extra_strobe_rate = 0;
+  int late_strobes = 0;
+  int late_strobe_rate = 0;
   int traffic_start_ns = 0;
 
   task automatic junk_sample();
@@ -846,6 +848,12 @@ module hopacq_tb;
     int extra_at;
     samples_sent = 0;
     for (int k = 0; k < n_samples && !samples_stop; k++) begin
+      // a strobe more than 8 cycles after the last one is accepted all the same
+      if (late_strobe_rate > 0 && k > 0 && random_below(late_strobe_rate) == 0) begin
+        fe_valid = 1'b0;
+        core_wait(1 + random_below(3));
+        late_strobes++;
+      end
       fe_valid = 1'b1;
       {fe_i, fe_q} = samples[k];
       sample_cycle[k] = core_cycle;
@@ -1156,13 +1164,30 @@ module hopacq_tb;
     report_latency();
   endtask
 
+  // two nodes accepted in one dwell, then eight preloaded hypotheses commanded in
+  // rank order after a core reset, which leaves the engine as after power-up
+  task automatic test_multi_node();
+    setup_case(case_name);
+    run_traffic();
+    final_checks(0);
+
+    phase = "core reset between cases";
+    pulse_core_reset(CORE_RESET_CYCLES);
+    rt_count = 0;
+    samples_sent = 0;
+    setup_case("rank_order");
+    run_traffic();
+    final_checks(0);
+    report_latency();
+  endtask
+
   task automatic test_ready_toggle();
     ready_random = 1'b1;
     score_stride = 4;
     run_case(case_name, 0);
   endtask
 
-  // dropped strobes and dropped commands
+  // late and dropped strobes, dropped commands
   task automatic test_fe_spacing();
     int dropped;
     int resp;
@@ -1191,6 +1216,7 @@ module hopacq_tb;
     read_expect(REG_FE_DROPS, dropped, 32'hffff_ffff, OKAY, "FE_DROPS after strobes while starting");
 
     extra_strobe_rate = 8;
+    late_strobe_rate = 16;
     score_stride = 4;
     if (n_retunes < 3 + RT_QUEUE_DEPTH)
       fail("case has too few commands to fill the retune queue");
@@ -1201,7 +1227,7 @@ module hopacq_tb;
       drive_events();
       block_link_after_first();
     join
-    note($sformatf("%0d extra strobes", extra_strobes));
+    note($sformatf("%0d extra strobes, %0d late strobes", extra_strobes, late_strobes));
     final_checks(dropped + extra_strobes);
     report_latency();
   endtask
@@ -1361,6 +1387,7 @@ module hopacq_tb;
       if (round == 2) begin
         write_expect(partition_address(0, PART_PRE_HI), 32'h7c00_0001, SLVERR, "core write in the first cycle after reset");
         read_expect(REG_DWELL_LEN, dwell_value, 32'hffff_ffff, OKAY, "control read after core reset");
+        write_expect(bank_address(2, 3), 32'h5c00_1234, SLVERR, "family-bank write during initialization");
       end else begin
         read_expect(partition_address(0, PART_PRE_LO), 0, 0, SLVERR, "core read in the first cycle after reset");
         read_expect(REG_ID, ID_VALUE, 32'hffff_ffff, OKAY, "ID after core reset");
@@ -1368,6 +1395,8 @@ module hopacq_tb;
       wait_core_ready_after(core_reset_release, phase);
       read_expect(REG_CTRL, CTRL_HOLD, 32'hffff_ffff, OKAY, "CTRL keeps HOLD only");
       check_core_cleared(phase, core_reset_release);
+      if (round == 2)
+        read_expect(bank_address(2, 3), 32'h0, 32'hffff_ffff, OKAY, "family-bank word written during initialization");
     end
     samples_stop = 1'b1;
     core_wait(16);
@@ -1802,7 +1831,7 @@ module hopacq_tb;
 
   function automatic string default_case(string name);
     case (name)
-      "saturation", "config_traffic", "hold_release", "multi_node": return name;
+      "saturation", "config_traffic", "hold_release", "multi_node", "rank_order": return name;
       "ready_toggle", "axi_rules": return "config_traffic";
       "reset_core", "reset_ctrl", "reset_both", "reset_transfer": return "hold_release";
       "fe_spacing": return "saturation";
@@ -1858,7 +1887,8 @@ module hopacq_tb;
     case (test_name)
       "workload": test_workload();
       "ready_toggle": test_ready_toggle();
-      "saturation", "config_traffic", "hold_release", "multi_node": test_plain(case_name);
+      "saturation", "config_traffic", "hold_release", "rank_order": test_plain(case_name);
+      "multi_node": test_multi_node();
       "reset_core": test_reset_core();
       "reset_ctrl": test_reset_ctrl();
       "reset_both": test_reset_both();
