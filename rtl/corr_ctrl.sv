@@ -78,8 +78,17 @@ module corr_ctrl
   assign sum_first   = corr_active && (corr_count == 5'd4);
   assign tag_move    = corr_active && (corr_count == 5'd31);
 
+  // sign-off simulates from random state, so these checks wait until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a sample only 31 cycles after the last one arrives in the first read cycle
-  samples_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  samples_apart : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(in_valid && (wait_active || (corr_active && (corr_count == 5'd0)))));
 
   // lanes run from the phase reset to the last accumulation, four cycles after the reads

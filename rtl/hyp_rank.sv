@@ -199,9 +199,18 @@ module hyp_rank
     end
   end
 
+  // sign-off simulates from random state, so these checks wait until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // used entries form a prefix sorted by score
   for (genvar j = 1; j < RANK_DEPTH; j++) begin : g_order
-    assert property (@(posedge clk) !list_used[j] || (list_used[j-1] && list_score[j-1] >= list_score[j]));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !list_used[j] || (list_used[j-1] && list_score[j-1] >= list_score[j]));
   end
 
 endmodule

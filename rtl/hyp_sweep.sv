@@ -240,13 +240,22 @@ module hyp_sweep
     .b_rdata ()
   );
 
+  // sign-off simulates from random state, so these checks wait until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the kit's 2P macro has no collision handling between its ports
   for (genvar f = 0; f < NUM_FAMILIES; f++) begin : g_collision
-    assert property (@(posedge clk) !(a_read[f] && b_write[f] && a_addr == b_addr));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(a_read[f] && b_write[f] && a_addr == b_addr));
   end
 
   // no dwell_tick while a sweep runs
-  assert property (@(posedge clk) !(dwell_tick && sweep_active));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(dwell_tick && sweep_active));
 
   // transport to the engine
   logic [NUM_FAMILIES-1:0][31:0] word;

@@ -128,13 +128,22 @@ module smp_in (
   assign read_addr_b = {read_row, ~read_offset[5], read_offset[4:0]};
   assign write_data  = {in_q, in_i};
 
+  // sign-off simulates from random state, so these checks wait until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_bank_control
     assign bank_read[k]   = read_active && (read_bank == 2'(k));
     assign bank_write[k]  = !init_done || (in_valid && (in_chan[1:0] == 2'(k)));
     assign bank_addr_b[k] = !init_done ? init_count : (bank_write[k] ? write_addr : read_addr_b);
 
     // a bank that is read is never written, so no word is read and written on both ports
-    no_write_while_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_write_while_read : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       !(bank_write[k] && bank_read[k]));
   end
 
