@@ -173,7 +173,9 @@ change it led to in the specifications.
      - A list of followed hypotheses that moves with the hop and drops a
        rejected entry. Each dwell sends the best accepted hypothesis that is
        not followed, so at most one command per dwell.
-     - Bench run ``multi_node`` against the model; latency FIGURE.
+     - Bench run ``multi_node`` against the model, which also runs the
+       ``rank_order`` case (eight hypotheses accepted at once, commanded one
+       per dwell in rank order); latency FIGURE.
    * - 17
      - The first dwell after start-up was matched against the reset preamble and
        threshold scale, because the shadow registers wait for a ``dwell_end``.
