@@ -7,6 +7,8 @@ LEVEL ?= hopacq_corr
 SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy sim --threads $(THREADS)
+# a netlist with the kit's cell models: $(call SIM_NETLIST,FILE_LIST,TOP)
+SIM_NETLIST = $(SIM) -nospecify -f $(1) --top $(2)
 EQCHECK := eqcheck
 
 # sources of each level: its design file, else the top's, else every rtl/*.sv with the package first
