@@ -12,7 +12,7 @@ include flow/flow.mk
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help FORCE cases check-cases test-model bench bench-quick mutants early \
+.PHONY: help FORCE cases check-cases test-model bench mutants early route-all scan-shift-all \
         check-floorplan-all equivalence-all ci
 
 help:
@@ -23,6 +23,8 @@ help:
 	@echo "make mutants         sign-off mutant check at both levels"
 	@echo "make synth LEVEL=L   synthesis of one level (hopacq_corr or hopacq)"
 	@echo "make place-all       both levels through placement, partition first"
+	@echo "make route-all       both levels to GDS, with the partition's routed views"
+	@echo "make scan-shift-all  shift through every scan chain of both final netlists"
 	@echo "make early           sign-off constraint check on both placed levels"
 	@echo "make equivalence-all     equivalence of both synthesized netlists with the RTL"
 	@echo "make cell-count      cell count and mean cell area of both levels"
@@ -55,10 +57,19 @@ early: build/hopacq_corr/5_place.def build/hopacq/5_place.def
 	$(SIGNOFF) run signoff/hopacq_corr.toml --early build/hopacq_corr/5_place.def --out $(SIGNOFF_OUT)/hopacq_corr-early
 	$(SIGNOFF) run signoff/hopacq.toml --early build/hopacq/5_place.def --out $(SIGNOFF_OUT)/hopacq-early
 
+# both levels to GDS, partition first, since the top reads its routed views
+route-all: place-all
+	$(MAKE) gds views LEVEL=hopacq_corr
+	$(MAKE) gds LEVEL=hopacq
+
 check-floorplan-all: check-floorplan-hopacq_corr check-floorplan-hopacq
+
+scan-shift-all:
+	$(MAKE) scan-shift-hopacq_corr test-scan-shift-hopacq_corr
+	$(MAKE) scan-shift-hopacq test-scan-shift-hopacq
 
 equivalence-all:
 	$(MAKE) equivalence LEVEL=hopacq_corr
 	$(MAKE) equivalence LEVEL=hopacq
 
-ci: test-model check-cases bench mutants place-all check-floorplan-all test-check-floorplan early equivalence-all
+ci: test-model check-cases bench mutants route-all scan-shift-all check-floorplan-all test-check-floorplan early equivalence-all

@@ -125,3 +125,117 @@ place-all:
 
 .PHONY: floorplan pdn gplace place abstract place-all check-floorplan test-check-floorplan \
     $(LEVELS:%=check-floorplan-%) $(LEVELS:%=test-check-floorplan-%)
+
+# scan, clock tree, routing and finish
+# From the clock tree on, each stage times the slow and the fast corner in one session.
+STAGE_CORNER_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/corners.tcl
+LIBS_slow_hopacq_corr := $(call kit_libs,slow)
+LIBS_fast_hopacq_corr := $(call kit_libs,fast)
+LIBS_slow_hopacq := $(call kit_libs,slow) $(BUILD_DIR)/hopacq_corr/views/hopacq_corr_slow.lib
+LIBS_fast_hopacq := $(call kit_libs,fast) $(BUILD_DIR)/hopacq_corr/views/hopacq_corr_fast.lib
+GDS_hopacq_corr := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS_hopacq_corr:%=$(KIT_SRAM)/gds/%.gds)
+GDS_hopacq := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS_hopacq:%=$(KIT_SRAM)/gds/%.gds) \
+    $(BUILD_DIR)/hopacq_corr/9_finish.gds
+LEFS_final_hopacq_corr := $(KIT_LEFS)
+LEFS_final_hopacq := $(KIT_LEFS) $(BUILD_DIR)/hopacq_corr/views/hopacq_corr.lef
+corner_env = FLOW_LIBS= SLOW_LIBS="$(LIBS_slow_$1)" FAST_LIBS="$(LIBS_fast_$1)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+# $(call corner_stage,LEVEL,STAGE,PREVIOUS)
+define corner_stage
+$(BUILD_DIR)/$1/stamps/$2.sha: $(BUILD_DIR)/$1/$3.odb $(SDC_$1) $(LIBS_slow_$1) $(LIBS_fast_$1) \
+        $(TECH_FILES) $(STAGE_CORNER_SCRIPTS) flow/scripts/$2.tcl flow/$1/settings.tcl FORCE
+	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
+
+$(BUILD_DIR)/$1/$2.odb: $(BUILD_DIR)/$1/stamps/$2.sha
+	$$(call run_stage,$1,$2,$2,$$(call corner_env,$1))
+
+$(BUILD_DIR)/$1/$2.def: $(BUILD_DIR)/$1/$2.odb ;
+endef
+
+# the routed partition's antenna values go onto its master at the top
+BLOCK_LEFS_hopacq_corr :=
+BLOCK_LEFS_hopacq := $(BUILD_DIR)/hopacq_corr/views/hopacq_corr.lef
+
+define backend_rules
+$(BUILD_DIR)/$1/stamps/5s_scan.sha: $(BUILD_DIR)/$1/5_place.odb $(SDC_$1) $(LIBS_$1) $(BLOCK_LEFS_$1) \
+        $(TECH_FILES) $(STAGE_SCRIPTS) flow/scripts/5s_scan.tcl flow/scripts/block_antenna.tcl flow/$1/settings.tcl FORCE
+	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
+
+$(BUILD_DIR)/$1/5s_scan.odb: $(BUILD_DIR)/$1/stamps/5s_scan.sha
+	$$(call run_stage,$1,5s_scan,5s_scan,BLOCK_LEFS="$(BLOCK_LEFS_$1)")
+
+$(BUILD_DIR)/$1/5s_scan.def: $(BUILD_DIR)/$1/5s_scan.odb ;
+
+$(call corner_stage,$1,6_cts,5s_scan)
+$(call corner_stage,$1,7_groute,6_cts)
+$(call corner_stage,$1,8_droute,7_groute)
+$(call corner_stage,$1,9_finish,8_droute)
+
+$(BUILD_DIR)/$1/9_finish.v $(BUILD_DIR)/$1/9_finish.spef: $(BUILD_DIR)/$1/9_finish.odb ;
+
+$(BUILD_DIR)/$1/9_finish.gds: $(BUILD_DIR)/$1/9_finish.def flow/scripts/gds.py $(GDS_$1)
+	@echo "$1 GDS"
+	@klayout -zz -r flow/scripts/gds.py -rd def_file=$(BUILD_DIR)/$1/9_finish.def -rd out_file=$$@ \
+	    -rd lef_files="$$(abspath $(LEFS_final_$1))" -rd gds_files="$$(abspath $(GDS_$1))" \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map > $(BUILD_DIR)/$1/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$1/logs/gds.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+scan: $(BUILD_DIR)/$(LEVEL)/5s_scan.odb
+cts: $(BUILD_DIR)/$(LEVEL)/6_cts.odb
+groute: $(BUILD_DIR)/$(LEVEL)/7_groute.odb
+route: $(BUILD_DIR)/$(LEVEL)/8_droute.odb
+finish: $(BUILD_DIR)/$(LEVEL)/9_finish.odb
+gds: $(BUILD_DIR)/$(LEVEL)/9_finish.gds
+
+.PHONY: scan cts groute route finish gds
+
+# scan shift through every chain of the final netlist
+SCAN_MODELS := $(KIT_CELLS)/verilog/sg13g2_udp.v $(KIT_CELLS)/verilog/sg13g2_stdcell.v \
+    $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_MODELS_hopacq_corr := $(SCAN_MODELS) $(SRAMS_hopacq_corr:%=$(KIT_SRAM)/verilog/%.v)
+SCAN_MODELS_hopacq := $(SCAN_MODELS) $(LAYOUT_SRAMS:%=$(KIT_SRAM)/verilog/%.v) $(BUILD_DIR)/hopacq_corr/9_finish.v
+# the top's scan ports 8p+15 to 8p+8 carry the chains of partition p
+SCAN_CHAINS_hopacq_corr := $(BUILD_DIR)/hopacq_corr/scan/chains.txt
+SCAN_CHAINS_hopacq := $(BUILD_DIR)/hopacq/scan/chains.txt \
+    $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr0:8 $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr1:16 \
+    $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr2:24 $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr3:32
+scan_shift_args = $1 "$(SCAN_CHAINS_$1)" $(BUILD_DIR)/$1/scan/$2 $(SCAN_MODELS_$1) $(BUILD_DIR)/$1/9_finish.v
+
+define scan_shift_rules
+scan-shift-$1: $(BUILD_DIR)/$1/9_finish.v
+	@test -n "$(SIM_NETLIST)" || { echo "SIM_NETLIST is not defined: include tools/tools.mk"; exit 1; }
+	@SCAN_SIM='$$(call SIM_NETLIST,%f,scan_tb)' tclsh scripts/scan_shift.tcl $$(call scan_shift_args,$1,shift)
+
+test-scan-shift-$1: $(BUILD_DIR)/$1/9_finish.v
+	@test -n "$(SIM_NETLIST)" || { echo "SIM_NETLIST is not defined: include tools/tools.mk"; exit 1; }
+	@SCAN_SIM='$$(call SIM_NETLIST,%f,scan_tb)' tclsh tests/test_scan_shift.tcl $$(call scan_shift_args,$1,test)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
+
+scan-shift: scan-shift-$(LEVEL)
+test-scan-shift: test-scan-shift-$(LEVEL)
+
+.PHONY: scan-shift test-scan-shift $(LEVELS:%=scan-shift-%) $(LEVELS:%=test-scan-shift-%)
+
+# partition views from the routed database, one corner a session
+VIEWS := $(BUILD_DIR)/hopacq_corr/views
+$(BUILD_DIR)/hopacq_corr/stamps/views_%.sha: $(BUILD_DIR)/hopacq_corr/9_finish.odb $(BUILD_DIR)/hopacq_corr/9_finish.spef \
+        $(SDC_hopacq_corr) $(TECH_FILES) flow/scripts/views.tcl FORCE
+	$(call input_stamp,$(filter-out FORCE,$^),$*)
+
+$(VIEWS)/hopacq_corr_%.lib: $(BUILD_DIR)/hopacq_corr/stamps/views_%.sha
+	$(call run_stage,hopacq_corr,views,views_$*,CORNER=$* FLOW_LIBS= CORNER_LIBS="$(call kit_libs,$*)")
+
+# the slow session also writes the LEF
+$(VIEWS)/hopacq_corr.lef: $(VIEWS)/hopacq_corr_slow.lib ;
+
+.NOTINTERMEDIATE: $(foreach corner,slow typ fast,$(BUILD_DIR)/hopacq_corr/stamps/views_$(corner).sha)
+
+views: $(VIEWS)/hopacq_corr.lef $(VIEWS)/hopacq_corr_slow.lib $(VIEWS)/hopacq_corr_typ.lib $(VIEWS)/hopacq_corr_fast.lib \
+       $(BUILD_DIR)/hopacq_corr/9_finish.v $(BUILD_DIR)/hopacq_corr/9_finish.gds
+
+.PHONY: views

@@ -2,9 +2,14 @@ include = "signoff/hopacq.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+# the partition's views from its routed database; a placed top is checked with -D partition=build/hopacq_corr/abstract
+[vars]
+partition = "build/hopacq_corr/views"
+
 [files]
 synth = "build/hopacq/1_synth.v"
-def = "build/hopacq/5_place.def"
+def = "build/hopacq/9_finish.def"
+gds = "build/hopacq/9_finish.gds"
 
 [[mode]]
 name = "func"
@@ -28,8 +33,15 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "hopacq_corr"
-lef = "build/hopacq_corr/abstract/hopacq_corr.lef"
-lib = { slow = "build/hopacq_corr/abstract/hopacq_corr_slow.lib", typical = "build/hopacq_corr/abstract/hopacq_corr_typ.lib", fast = "build/hopacq_corr/abstract/hopacq_corr_fast.lib" }
+lef = "$partition/hopacq_corr.lef"
+gds = "build/hopacq_corr/9_finish.gds"
+lib = { slow = "$partition/hopacq_corr_slow.lib", typical = "$partition/hopacq_corr_typ.lib", fast = "$partition/hopacq_corr_fast.lib" }
+report = "build/signoff/hopacq_corr-full/report.json"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the scan data for half a cycle where a chain passes from clk_core to clk_ctrl"
 
 [[inserted]]
 hold = { scan_en = 0 }

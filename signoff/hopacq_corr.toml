@@ -3,7 +3,8 @@ design = "designs/hopacq_corr.json"
 
 [files]
 synth = "build/hopacq_corr/1_synth.v"
-def = "build/hopacq_corr/5_place.def"
+def = "build/hopacq_corr/9_finish.def"
+gds = "build/hopacq_corr/9_finish.gds"
 
 [[mode]]
 name = "func"

@@ -32,3 +32,30 @@ set pin_layers {Metal2 Metal4}
 set route_layers {Metal2 TopMetal1}
 set place_density 0.60
 set util_max 65.0
+
+# scan
+set scan_chains 8
+set scan_sync_first {^u_rst\w*\.stage\\?\[0\\?\]}
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_column_width 40.0
+set scan_hop_length 60.0
+set port_buffer sg13g2_buf_2
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_levels 3
+
+# repair
+set setup_margin_cts 0.1
+set setup_margin_groute 0.05
+set hold_margin 0.1
+set cap_margin 20
+set slew_margin 10
+
+# routing
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -20,3 +20,34 @@ set place_density 0.65
 set util_target 62.0
 # points of utilization that the clock tree and later repair add after placement
 set util_growth 6.0
+
+# scan
+set scan_chains 8
+set scan_sync_first {^u_rst\w*\.stage\\?\[0\\?\]}
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_column_width 40.0
+set scan_hop_length 60.0
+set port_buffer sg13g2_buf_2
+
+# clock tree
+# The kit's fanout limit of 8 binds the leaves. The tree buffers the long wire from the port on its
+# own: a bound of 160 um between buffers took it from 8 to 18 levels and 2.5 ns of latency.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_levels 3
+
+# repair
+# Margins are in ns for slack and in percent for the limits. The limits are kept with room for the
+# maximum wire RC of sign-off's slow corner, which is about 11% over nominal.
+set setup_margin_cts 0.1
+set setup_margin_groute 0.05
+set hold_margin 0.1
+set cap_margin 20
+set slew_margin 10
+
+# routing
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

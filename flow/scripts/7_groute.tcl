@@ -1,0 +1,45 @@
+set started [clock seconds]
+source flow/scripts/setup.tcl
+source flow/scripts/corners.tcl
+
+read_db $build_dir/6_cts.odb
+set ::clock_tree_built 1
+source flow/scripts/timing.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# capacity
+set_routing_layers -signal [join $route_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# first route, judged before any repair
+global_route -congestion_report_file $build_dir/reports/7_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set out [open $build_dir/reports/7_groute_first.rpt w]
+puts $out [format "first global route: setup WNS %.3f ns, hold WNS %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $out
+
+# repair on global routes
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin_groute
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+restore_port_buffers
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_antennas -report_file $build_dir/reports/7_groute_antenna.rpt
+
+estimate_parasitics -global_routing
+save_stage 7_groute
+stage_report 7_groute $started
+corner_report 7_groute
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/reports/7_groute_setup.rpt
