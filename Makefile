@@ -26,7 +26,7 @@ help:
 	@echo "make route-all       both levels to GDS, with the partition's routed views"
 	@echo "make scan-shift-all  shift through every scan chain of both final netlists"
 	@echo "make early           sign-off constraint check on both placed levels"
-	@echo "make equivalence-all     equivalence of both synthesized netlists with the RTL"
+	@echo "make equivalence-all equivalence of both final netlists with the RTL"
 	@echo "make cell-count      cell count and mean cell area of both levels"
 
 FORCE:
@@ -68,8 +68,9 @@ scan-shift-all:
 	$(MAKE) scan-shift-hopacq_corr test-scan-shift-hopacq_corr
 	$(MAKE) scan-shift-hopacq test-scan-shift-hopacq
 
+# the last netlist of the flow, scan held off
 equivalence-all:
-	$(MAKE) equivalence LEVEL=hopacq_corr
-	$(MAKE) equivalence LEVEL=hopacq
+	$(MAKE) equivalence LEVEL=hopacq_corr EQ_NETLIST=build/hopacq_corr/9_finish.v
+	$(MAKE) equivalence LEVEL=hopacq EQ_NETLIST=build/hopacq/9_finish.v
 
 ci: test-model check-cases bench mutants route-all scan-shift-all check-floorplan-all test-check-floorplan early equivalence-all

@@ -86,3 +86,25 @@ means that the stage was not reached or the figure was not measured.
      - -
      - 864,558
      - :doc:`r04_top_threshold_paths`
+   * - R5
+     - hopacq_corr
+     - bb794f0
+     - detailed route, GDS
+     - +0.277
+     - 0.00
+     - +0.159
+     - 16 tracks
+     - 0
+     - 409,147
+     - :doc:`r05_first_route`
+   * - R5
+     - hopacq
+     - bb794f0
+     - detailed route, GDS
+     - +0.178
+     - 0.00
+     - +0.192
+     - 430 tracks
+     - 0
+     - 795,767
+     - :doc:`r05_first_route`

@@ -39,6 +39,11 @@ lib = { slow = "$partition/hopacq_corr_slow.lib", typical = "$partition/hopacq_c
 report = "build/signoff/hopacq_corr-full/report.json"
 
 [[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "only word accesses are supported, so the interface ignores the low two address bits"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the scan data for half a cycle where a chain passes from clk_core to clk_ctrl"
