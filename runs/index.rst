@@ -108,3 +108,14 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 795,767
      - :doc:`r05_first_route`
+   * - R6
+     - hopacq
+     - after d2f46e4
+     - detailed route, GDS, full sign-off
+     - +0.406 (flow), -0.677 (sign-off, scan paths)
+     - 0.00 (flow)
+     - +0.070 (sign-off)
+     - 1,229 tracks
+     - 0
+     - 790,042
+     - :doc:`r06_top_signoff_fixes`

@@ -36,7 +36,7 @@ name = "hopacq_corr"
 lef = "$partition/hopacq_corr.lef"
 gds = "build/hopacq_corr/9_finish.gds"
 lib = { slow = "$partition/hopacq_corr_slow.lib", typical = "$partition/hopacq_corr_typ.lib", fast = "$partition/hopacq_corr_fast.lib" }
-report = "build/signoff/hopacq_corr-full/report.json"
+report = "build/signoff/hopacq_corr-final/report.json"
 
 [[allow]]
 what = "unread_input"

@@ -41,13 +41,16 @@ set sram_clock_levels 3
 # maximum wire RC of sign-off's slow corner, which is about 11% over nominal.
 set setup_margin_cts 0.1
 set setup_margin_groute 0.05
+set setup_margin_route 0.05
 set hold_margin 0.1
+set hold_margin_route 0.05
 set cap_margin 20
 set slew_margin 10
 
 # routing
 set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
+set antenna_blocks {}
 set antenna_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

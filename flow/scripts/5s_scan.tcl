@@ -117,13 +117,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # A synchronizer's first stage must not drive a scan output, so such a flop at the end of a chain
-# trades places with the one before it.
+# trades places with the nearest flop before it that is none.
 set sync_moved 0
 set chains [lmap chain $chains {
     set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [regexp $scan_sync_first [[lindex $chain $last 0] getName]]} {
-        set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-        incr last -1
+    set other $last
+    while {$other > 0 && [regexp $scan_sync_first [[lindex $chain $other 0] getName]]} {
+        incr other -1
+    }
+    if {$other != $last} {
+        set chain [lreplace [lreplace $chain $last $last [lindex $chain $other]] $other $other [lindex $chain $last]]
         incr sync_moved
     }
     set chain

@@ -8,6 +8,30 @@ source flow/scripts/timing.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Each input of a hardened block gets a diode beside its pin. The block's own wire behind the pin
+# takes much of the antenna ratio already, and the router's check weighs it more lightly than
+# sign-off's does.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set block_diodes 0
+foreach inst [block_instances $block] {
+    if {[[$inst getMaster] getName] ni $antenna_blocks} continue
+    set bottom [[$inst getBBox] yMin]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        set diode [odb::dbInst_create $block $diode_master block_diode_$block_diodes]
+        $diode setLocation [[$iterm getBBox] xMin] [expr {$bottom - [$diode_master getHeight]}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr block_diodes
+    }
+}
+if {$block_diodes} {
+    detailed_placement
+    global_connect
+    puts "block inputs: $block_diodes diodes"
+}
+
 # capacity
 set_routing_layers -signal [join $route_layers -]
 foreach {layer adjustment} $route_adjustments {

@@ -30,6 +30,13 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr roun
     global_connect
     detailed_route -output_drc $build_dir/reports/8_droute_drc.rpt
 }
+
+# repair on extracted wires, which routes and extracts again after each round
+repair_routed_timing -rounds 3 -setup_margin $setup_margin_route -hold_margin $hold_margin_route \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -cap_margin $cap_margin -slew_margin $slew_margin]
+global_connect
+
 detailed_route -check_only -output_drc $build_dir/reports/8_droute_check.rpt
 set in [open $build_dir/reports/8_droute_check.rpt]
 set violations [regexp -all -line {^violation type:} [read $in]]
