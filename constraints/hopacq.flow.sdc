@@ -39,11 +39,19 @@ set_output_delay {*}$ctrl -max 5.2 [get_ports s_axi_* -filter "direction == outp
 set_output_delay {*}$ctrl -min 0.0 [get_ports s_axi_* -filter "direction == output"]
 
 # test
-# scan_en and scan_mode stay free here so that placement and repair see the shift paths and
-# build a buffer tree for the enable. the 10 ns of a 50 ns shift cycle scale to 1.3 ns
-set_input_delay {*}$core -max 1.3 [get_ports {scan_en scan_mode scan_in}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode scan_in}]
-set_output_delay {*}$core -max 1.3 [get_ports scan_out]
+# scan_en stays free here so that placement and repair see the shift paths and build a buffer
+# tree for the enable. the 10 ns of a 50 ns shift cycle scale to 1.3 ns
+set_input_delay {*}$core -max 1.3 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+# scan_mode only holds the reset synchronizers' outputs inactive. it is constant in both modes
+# (0 in func, 1 in shift, where those outputs are constant), so 0 here times exactly the paths
+# that either mode times
+set_case_analysis 0 [get_ports scan_mode]
+# the functional mode times the scan data ports at the core clock with 3.2 ns outside, the
+# tightest budget any mode gives them, so the layout is repaired against that one
+set_input_delay {*}$core -max 3.2 [get_ports scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in]
+set_output_delay {*}$core -max 3.2 [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
 
 # resets

@@ -27,9 +27,13 @@ set_output_delay {*}$core -max 3.15 [get_ports {cfg_rdata rpt_valid rpt_chan rpt
 set_output_delay {*}$core -min 0.0 [get_ports {cfg_rdata rpt_valid rpt_chan rpt_metric}]
 
 # test
-# scan_en and scan_mode stay free here so that placement and repair see the shift paths and
-# build a buffer tree for the enable. they and the scan data take the same share of a cycle
-set_input_delay {*}$core -max 3.15 [get_ports {scan_en scan_mode scan_in}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode scan_in}]
+# scan_en stays free here so that placement and repair see the shift paths and build a buffer
+# tree for the enable. it and the scan data take the same share of a cycle
+set_input_delay {*}$core -max 3.15 [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in}]
+# scan_mode only holds the reset synchronizers' outputs inactive. it is constant in both modes
+# (0 in func, 1 in shift, where those outputs are constant), so 0 here times exactly the paths
+# that either mode times
+set_case_analysis 0 [get_ports scan_mode]
 set_output_delay {*}$core -max 3.15 [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
