@@ -201,7 +201,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set driver [net_driver $port_net]
     if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
         set input [[$driver getInst] findITerm A]
-        lappend old_drivers [$input getNet]
+        lappend old_drivers [[$input getNet] getName]
         $input disconnect
         $input connect $net
     } else {
@@ -218,10 +218,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $record
 
 # the tie-off logic that fed the scan outputs
+# Nets are held by name, since a net met twice on the way back may already be gone.
 set removed 0
 while {[llength $old_drivers]} {
     set next {}
-    foreach net [lsort -unique $old_drivers] {
+    foreach name [lsort -unique $old_drivers] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
         set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
         if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
         set driver [net_driver $net]
@@ -229,7 +232,7 @@ while {[llength $old_drivers]} {
             set inst [$driver getInst]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    lappend next [$iterm getNet]
+                    lappend next [[$iterm getNet] getName]
                 }
             }
             odb::dbInst_destroy $inst
