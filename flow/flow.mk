@@ -4,7 +4,9 @@ LEVEL ?= hopacq_corr
 LEVELS := hopacq_corr hopacq
 THREADS ?= 4
 BUILD_DIR ?= build
-RC_TCL ?= flow/tech/layer_rc.tcl
+# wire RC of each level's estimates, fitted to its own extraction
+RC_TCL_hopacq_corr ?= flow/tech/layer_rc_hopacq_corr.tcl
+RC_TCL_hopacq ?= flow/tech/layer_rc_hopacq.tcl
 
 # kit views
 # Layout reads the technology and cell views of the kit's flow platform, which sign-off's
@@ -32,9 +34,9 @@ SDC_hopacq_corr ?= constraints/hopacq_corr.flow.sdc
 SDC_hopacq ?= constraints/hopacq.flow.sdc
 
 STAGE_SCRIPTS := flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/measure.tcl flow/scripts/report.tcl
-TECH_FILES := $(TECH_DIR)/cells.tcl $(RC_TCL)
+tech_files = $(TECH_DIR)/cells.tcl $(RC_TCL_$1)
 
-stage_env = LEVEL=$1 BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) RC_TCL=$(RC_TCL) \
+stage_env = LEVEL=$1 BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) RC_TCL=$(RC_TCL_$1) \
     FLOW_SDC=$(SDC_$1) FLOW_LEFS="$(LEFS_$1)" FLOW_LIBS="$(LIBS_$1)"
 
 # $(call run_stage,LEVEL,SCRIPT,LOG[,extra environment])
@@ -48,19 +50,19 @@ endef
 
 define level_rules
 $(BUILD_DIR)/$1/stamps/2_floorplan.sha: $(BUILD_DIR)/$1/1_synth.v $(SDC_$1) $(LEFS_$1) $(LIBS_$1) \
-        $(TECH_FILES) $(STAGE_SCRIPTS) flow/scripts/2_floorplan.tcl $(filter-out %/pdn.tcl,$(wildcard flow/$1/*.tcl)) FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/2_floorplan.tcl $(filter-out %/pdn.tcl,$(wildcard flow/$1/*.tcl)) FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/stamps/3_pdn.sha: $(BUILD_DIR)/$1/2_floorplan.odb $(SDC_$1) $(LIBS_$1) \
-        $(TECH_FILES) $(STAGE_SCRIPTS) flow/scripts/3_pdn.tcl flow/$1/pdn.tcl flow/$1/settings.tcl FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/3_pdn.tcl flow/$1/pdn.tcl flow/$1/settings.tcl FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/stamps/4_gplace.sha: $(BUILD_DIR)/$1/3_pdn.odb $(SDC_$1) $(LIBS_$1) \
-        $(TECH_FILES) $(STAGE_SCRIPTS) flow/scripts/4_gplace.tcl flow/$1/settings.tcl FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/4_gplace.tcl flow/$1/settings.tcl FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/stamps/5_place.sha: $(BUILD_DIR)/$1/4_gplace.odb $(SDC_$1) $(LIBS_$1) \
-        $(TECH_FILES) $(STAGE_SCRIPTS) flow/scripts/5_place.tcl flow/$1/settings.tcl FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/5_place.tcl flow/$1/settings.tcl FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/2_floorplan.odb: $(BUILD_DIR)/$1/stamps/2_floorplan.sha
@@ -91,13 +93,17 @@ check-floorplan-$1: $(BUILD_DIR)/$1/5_place.def
 
 test-check-floorplan-$1: $(BUILD_DIR)/$1/5_place.def
 	@$(call stage_env,$1) CHECK_DEF=$(BUILD_DIR)/$1/5_place.def CHECK_STAGE=place tclsh tests/test_check_floorplan.tcl
+
+check-floorplan-final-$1: $(BUILD_DIR)/$1/9_finish.def
+	@$(call stage_env,$1) FLOW_LEFS="$$(LEFS_final_$1)" CHECK_DEF=$(BUILD_DIR)/$1/9_finish.def CHECK_STAGE=final \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # partition abstract, one corner a session
 $(BUILD_DIR)/hopacq_corr/stamps/abstract_%.sha: $(BUILD_DIR)/hopacq_corr/5_place.odb $(SDC_hopacq_corr) \
-        $(TECH_FILES) flow/scripts/abstract.tcl FORCE
+        $(call tech_files,hopacq_corr) flow/scripts/abstract.tcl FORCE
 	$(call input_stamp,$(filter-out FORCE,$^),$*)
 
 $(ABSTRACT)/hopacq_corr_%.lib: $(BUILD_DIR)/hopacq_corr/stamps/abstract_%.sha
@@ -124,7 +130,7 @@ place-all:
 	$(MAKE) place LEVEL=hopacq
 
 .PHONY: floorplan pdn gplace place abstract place-all check-floorplan test-check-floorplan \
-    $(LEVELS:%=check-floorplan-%) $(LEVELS:%=test-check-floorplan-%)
+    $(LEVELS:%=check-floorplan-%) $(LEVELS:%=test-check-floorplan-%) $(LEVELS:%=check-floorplan-final-%)
 
 # scan, clock tree, routing and finish
 # From the clock tree on, each stage times the slow and the fast corner in one session.
@@ -138,12 +144,13 @@ GDS_hopacq := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS_hopacq:%=$(KIT_SRAM
     $(BUILD_DIR)/hopacq_corr/9_finish.gds
 LEFS_final_hopacq_corr := $(KIT_LEFS)
 LEFS_final_hopacq := $(KIT_LEFS) $(BUILD_DIR)/hopacq_corr/views/hopacq_corr.lef
-corner_env = FLOW_LIBS= SLOW_LIBS="$(LIBS_slow_$1)" FAST_LIBS="$(LIBS_fast_$1)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+corner_env = FLOW_LIBS= SLOW_LIBS="$(LIBS_slow_$1)" FAST_LIBS="$(LIBS_fast_$1)" RCX_RULES=$(RCX_RULES)
 
 # $(call corner_stage,LEVEL,STAGE,PREVIOUS)
 define corner_stage
 $(BUILD_DIR)/$1/stamps/$2.sha: $(BUILD_DIR)/$1/$3.odb $(SDC_$1) $(LIBS_slow_$1) $(LIBS_fast_$1) \
-        $(TECH_FILES) $(STAGE_CORNER_SCRIPTS) flow/scripts/$2.tcl flow/$1/settings.tcl FORCE
+        $(call tech_files,$1) $(STAGE_CORNER_SCRIPTS) flow/scripts/$2.tcl flow/$1/settings.tcl FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/$2.odb: $(BUILD_DIR)/$1/stamps/$2.sha
@@ -158,7 +165,7 @@ BLOCK_LEFS_hopacq := $(BUILD_DIR)/hopacq_corr/views/hopacq_corr.lef
 
 define backend_rules
 $(BUILD_DIR)/$1/stamps/5s_scan.sha: $(BUILD_DIR)/$1/5_place.odb $(SDC_$1) $(LIBS_$1) $(BLOCK_LEFS_$1) \
-        $(TECH_FILES) $(STAGE_SCRIPTS) flow/scripts/5s_scan.tcl flow/scripts/block_antenna.tcl flow/$1/settings.tcl FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/5s_scan.tcl flow/scripts/block_antenna.tcl flow/$1/settings.tcl FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/5s_scan.odb: $(BUILD_DIR)/$1/stamps/5s_scan.sha
@@ -221,21 +228,45 @@ test-scan-shift: test-scan-shift-$(LEVEL)
 
 .PHONY: scan-shift test-scan-shift $(LEVELS:%=scan-shift-%) $(LEVELS:%=test-scan-shift-%)
 
-# partition views from the routed database, one corner a session
+# timing and abstract views from the routed database, one corner a session
+# The partition's views feed the top's stages; the top's are hand-off views.
 VIEWS := $(BUILD_DIR)/hopacq_corr/views
-$(BUILD_DIR)/hopacq_corr/stamps/views_%.sha: $(BUILD_DIR)/hopacq_corr/9_finish.odb $(BUILD_DIR)/hopacq_corr/9_finish.spef \
-        $(SDC_hopacq_corr) $(TECH_FILES) flow/scripts/views.tcl FORCE
-	$(call input_stamp,$(filter-out FORCE,$^),$*)
+view_libs_hopacq_corr = $(call kit_libs,$1)
+view_libs_hopacq = $(call kit_libs,$1) $(VIEWS)/hopacq_corr_$1.lib
 
-$(VIEWS)/hopacq_corr_%.lib: $(BUILD_DIR)/hopacq_corr/stamps/views_%.sha
-	$(call run_stage,hopacq_corr,views,views_$*,CORNER=$* FLOW_LIBS= CORNER_LIBS="$(call kit_libs,$*)")
+define view_rules
+$(BUILD_DIR)/$1/stamps/views_%.sha: $(BUILD_DIR)/$1/9_finish.odb $(BUILD_DIR)/$1/9_finish.spef \
+        $(SDC_$1) $(call tech_files,$1) flow/scripts/views.tcl $(if $(filter hopacq,$1),$(VIEWS)/hopacq_corr_%.lib) FORCE
+	$$(call input_stamp,$$(filter-out FORCE,$$^),$$*)
+
+$(BUILD_DIR)/$1/views/$1_%.lib: $(BUILD_DIR)/$1/stamps/views_%.sha
+	$$(call run_stage,$1,views,views_$$*,CORNER=$$* FLOW_LIBS= CORNER_LIBS="$$(call view_libs_$1,$$*)")
 
 # the slow session also writes the LEF
-$(VIEWS)/hopacq_corr.lef: $(VIEWS)/hopacq_corr_slow.lib ;
+$(BUILD_DIR)/$1/views/$1.lef: $(BUILD_DIR)/$1/views/$1_slow.lib ;
 
-.NOTINTERMEDIATE: $(foreach corner,slow typ fast,$(BUILD_DIR)/hopacq_corr/stamps/views_$(corner).sha)
+.NOTINTERMEDIATE: $(foreach corner,slow typ fast,$(BUILD_DIR)/$1/stamps/views_$(corner).sha)
 
-views: $(VIEWS)/hopacq_corr.lef $(VIEWS)/hopacq_corr_slow.lib $(VIEWS)/hopacq_corr_typ.lib $(VIEWS)/hopacq_corr_fast.lib \
-       $(BUILD_DIR)/hopacq_corr/9_finish.v $(BUILD_DIR)/hopacq_corr/9_finish.gds
+views-$1: $(BUILD_DIR)/$1/views/$1.lef $(foreach corner,slow typ fast,$(BUILD_DIR)/$1/views/$1_$(corner).lib) \
+       $(BUILD_DIR)/$1/9_finish.v $(BUILD_DIR)/$1/9_finish.gds
+endef
 
-.PHONY: views
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+views: views-hopacq_corr
+
+# hand-off views of the block: the top's GDS (partitions merged in), LEF, Liberty at three corners,
+# the netlist and SPEF of both levels, and the SDC of each mode
+HANDOFF := $(BUILD_DIR)/handoff
+handoff: views-hopacq_corr views-hopacq
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD_DIR)/hopacq/9_finish.gds $(HANDOFF)/hopacq.gds
+	cp $(BUILD_DIR)/hopacq/views/hopacq.lef $(BUILD_DIR)/hopacq/views/hopacq_*.lib $(HANDOFF)/
+	cat $(BUILD_DIR)/hopacq/9_finish.v $(BUILD_DIR)/hopacq_corr/9_finish.v > $(HANDOFF)/hopacq.v
+	cp $(BUILD_DIR)/hopacq/9_finish.spef $(HANDOFF)/hopacq.spef
+	cp $(BUILD_DIR)/hopacq_corr/9_finish.spef $(HANDOFF)/hopacq_corr.spef
+	cp constraints/hopacq.func.sdc constraints/hopacq.shift.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+
+.PHONY: views handoff $(LEVELS:%=views-%)

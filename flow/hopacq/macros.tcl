@@ -73,9 +73,9 @@ foreach {master path} $north_row {left right} [lrange $slot_edges 1 end] {
         error "$path does not fit between the pin clusters at $left and $right"
     }
     set x [expr {($left + $right - $width) / 2}]
-    set y [expr {$partition_y - $macro_halo - $height}]
+    set y [expr {$partition_y - $north_strip - $height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-    add_halo $inst
+    add_halo $inst [list $macro_halo $macro_halo $macro_halo $north_strip]
 }
 
 # south row along the south edge east of the keep-out, pins north

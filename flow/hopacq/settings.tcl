@@ -16,6 +16,10 @@ set cluster_gap 80.0
 # SRAMs
 set macro_halo 10.0
 set sram_spacing 5.0
+# Each channel's configuration nets turn at its mouth and run along the north SRAM row to the
+# band, since an SRAM lies under every mouth. A strip of 10 um gave them 16 tracks for 22 nets at
+# global route (R7).
+set north_strip 16.0
 set south_pin_gap 30.0
 set reorder_height 158.0
 set reorder_channel_halo 2.0
