@@ -6,20 +6,26 @@ THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-include tools/tools.mk
-include flow/flow.mk
-
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
+SIGNOFF_DIR_hopacq_corr ?= $(SIGNOFF_OUT)/hopacq_corr-final
+SIGNOFF_DIR_hopacq ?= $(SIGNOFF_OUT)/hopacq-final
 
-.PHONY: help FORCE cases check-cases test-model bench mutants early route-all scan-shift-all \
-        check-floorplan-all equivalence-all ci
+include tools/tools.mk
+include flow/flow.mk
+include scripts/timing_checks.mk
+include scripts/layout_checks.mk
+include tools/reset_x.mk
+
+.PHONY: help FORCE cases check-cases test-model bench coverage mutants early route-all scan-shift-all \
+        check-floorplan-all check-floorplan-final-all equivalence-all own-checks test-own-checks signoff ci
 
 help:
 	@echo "make ci              what continuous integration runs"
 	@echo "make test-model      reference model tests"
 	@echo "make cases           regenerate tests/cases from the model"
 	@echo "make bench           sign-off checks lock, design and bench at both levels"
+	@echo "make coverage        sign-off coverage check at both levels"
 	@echo "make mutants         sign-off mutant check at both levels"
 	@echo "make synth LEVEL=L   synthesis of one level (hopacq_corr or hopacq)"
 	@echo "make place-all       both levels through placement, partition first"
@@ -28,6 +34,9 @@ help:
 	@echo "make early           sign-off constraint check on both placed levels"
 	@echo "make equivalence-all equivalence of both final netlists with the RTL"
 	@echo "make cell-count      cell count and mean cell area of both levels"
+	@echo "make handoff         hand-off views of the block in build/handoff"
+	@echo "make own-checks      the project's own layout and timing checks on both levels"
+	@echo "make signoff         both levels from the sources to GDS, full sign-off, own checks"
 
 FORCE:
 
@@ -48,6 +57,10 @@ bench:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq_corr-bench
 	$(SIGNOFF) run signoff/hopacq.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq-bench
 
+coverage:
+	$(SIGNOFF) run signoff/hopacq_corr.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq_corr-coverage
+	$(SIGNOFF) run signoff/hopacq.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq-coverage
+
 mutants:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq_corr-mutants
 	$(SIGNOFF) run signoff/hopacq.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq-mutants
@@ -64,6 +77,8 @@ route-all: place-all
 
 check-floorplan-all: check-floorplan-hopacq_corr check-floorplan-hopacq
 
+check-floorplan-final-all: check-floorplan-final-hopacq_corr check-floorplan-final-hopacq
+
 scan-shift-all:
 	$(MAKE) scan-shift-hopacq_corr test-scan-shift-hopacq_corr
 	$(MAKE) scan-shift-hopacq test-scan-shift-hopacq
@@ -73,4 +88,19 @@ equivalence-all:
 	$(MAKE) equivalence LEVEL=hopacq_corr EQ_NETLIST=build/hopacq_corr/9_finish.v
 	$(MAKE) equivalence LEVEL=hopacq EQ_NETLIST=build/hopacq/9_finish.v
 
-ci: test-model check-cases bench mutants route-all scan-shift-all check-floorplan-all test-check-floorplan early equivalence-all
+# the project's own checks of what sign-off does not measure, on the routed levels and the
+# sign-off runs in $(SIGNOFF_DIR_hopacq_corr) and $(SIGNOFF_DIR_hopacq)
+own-checks: check-floorplan-all check-floorplan-final-all scan-shift-all equivalence-all reset-x reset-x-netlist \
+        flat-timing slack-correlation rc-correlation ir-total stage-margins
+
+test-own-checks: test-check-floorplan test-timing-checks test-layout-checks test-reset-x
+
+# full sign-off from the sources: the partition first, since the top's run reads its report
+SIGNOFF_ARGS ?=
+signoff: route-all handoff
+	$(SIGNOFF) run signoff/hopacq_corr.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq_corr) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/hopacq.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq) $(SIGNOFF_ARGS)
+	$(MAKE) own-checks test-own-checks
+
+ci: test-model check-cases bench coverage mutants route-all scan-shift-all check-floorplan-all \
+    check-floorplan-final-all early equivalence-all reset-x test-own-checks

@@ -1,0 +1,43 @@
+SIGNOFF_DIR_hopacq ?= build/signoff/hopacq-final
+SIGNOFF_DIR_hopacq_corr ?= build/signoff/hopacq_corr-final
+LAYOUT_CHECKS := $(BUILD_DIR)/checks/layout
+
+.PHONY: rc-correlation ir-total stage-margins test-layout-checks
+
+# The routed databases are read in place and never named as prerequisites, so that these
+# checks cannot start a stage of the flow.
+
+# wire capacitance per layer, estimate against extraction
+rc-correlation:
+	@test -n "$(PNR)" || { echo "PNR is not defined: include tools/tools.mk"; exit 1; }
+	@test -n "$(RCX_RULES)" || { echo "RCX_RULES is not defined"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECKS)
+	@for level in hopacq_corr hopacq; do \
+	    echo "$$level extraction and wire lengths"; \
+	    RC_ODB=$(BUILD_DIR)/$$level/9_finish.odb RC_SPEF=$(LAYOUT_CHECKS)/$$level.spef \
+	    RC_LENGTHS=$(LAYOUT_CHECKS)/$$level.lengths RCX_RULES=$(RCX_RULES) \
+	    $(PNR) scripts/rc_correlation.tcl > $(LAYOUT_CHECKS)/$$level.rc.log 2>&1 \
+	        || { tail -20 $(LAYOUT_CHECKS)/$$level.rc.log; exit 1; }; \
+	done
+	python3 scripts/rc_fit.py --layer-rc $(RC_TCL_hopacq_corr) \
+	    --level hopacq_corr $(LAYOUT_CHECKS)/hopacq_corr.lengths $(LAYOUT_CHECKS)/hopacq_corr.spef \
+	    --out $(LAYOUT_CHECKS)/rc_correlation_hopacq_corr.txt
+	python3 scripts/rc_fit.py --layer-rc $(RC_TCL_hopacq) \
+	    --level hopacq $(LAYOUT_CHECKS)/hopacq.lengths $(LAYOUT_CHECKS)/hopacq.spef \
+	    --out $(LAYOUT_CHECKS)/rc_correlation_hopacq.txt
+
+# static IR drop of the top and a partition together
+ir-total:
+	@mkdir -p $(LAYOUT_CHECKS)
+	python3 scripts/ir_total.py --top $(SIGNOFF_DIR_hopacq) --partition $(SIGNOFF_DIR_hopacq_corr) \
+	    --out $(LAYOUT_CHECKS)/ir_total.txt
+
+stage-margins:
+	python3 scripts/stage_margins.py --build-dir $(BUILD_DIR) --margins doc/integration.rst \
+	    --partition-signoff $(SIGNOFF_DIR_hopacq_corr) --top-signoff $(SIGNOFF_DIR_hopacq) \
+	    --target stage-margins --out doc/stage_margins.rst
+
+test-layout-checks:
+	@mkdir -p $(LAYOUT_CHECKS)
+	python3 -m pytest -q -p no:cacheprovider --basetemp=$(LAYOUT_CHECKS)/tests \
+	    tests/test_rc_correlation.py tests/test_ir_total.py tests/test_stage_margins.py
