@@ -7,15 +7,6 @@ source flow/scripts/timing.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # tree
 clock_tree_synthesis -root_buf $tech_cts_root_buffer -buf_list $tech_cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew

@@ -8,19 +8,29 @@ source flow/scripts/timing.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Each input of a hardened block gets a diode beside its pin. The block's own wire behind the pin
-# takes much of the antenna ratio already, and the router's check weighs it more lightly than
-# sign-off's does.
+# Each input of a hardened block or an SRAM gets a diode beside its pin. The router's check counts
+# less of the lower wire into such a pin than sign-off's does (129 against 223 on one SRAM address
+# net, R7), and at a block the block's own wire behind the pin takes much of the ratio already.
+# Nets from tie cells are left out.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set block_diodes 0
 foreach inst [block_instances $block] {
     if {[[$inst getMaster] getName] ni $antenna_blocks} continue
-    set bottom [[$inst getBBox] yMin]
+    lassign [rect_um $block [$inst getBBox]] x0 y0 x1 y1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+        set pin [$iterm getBBox]
+        set pin_y [to_um $block [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        if {$pin_y - $y0 < $y1 - $pin_y} {
+            set y [expr {[[$inst getBBox] yMin] - [$diode_master getHeight]}]
+        } else {
+            set y [[$inst getBBox] yMax]
+        }
         set diode [odb::dbInst_create $block $diode_master block_diode_$block_diodes]
-        $diode setLocation [[$iterm getBBox] xMin] [expr {$bottom - [$diode_master getHeight]}]
+        $diode setLocation [$pin xMin] $y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
         incr block_diodes

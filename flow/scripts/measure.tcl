@@ -16,6 +16,15 @@ proc instances_of {block pattern} {
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc block_instances {block} {
     set found {}
     foreach inst [$block getInsts] {
