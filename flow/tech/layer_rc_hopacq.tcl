@@ -1,7 +1,7 @@
 # per um of minimum-width wire, in kohm and pF. Capacitance on the signal layers is fitted by
 # scripts/rc_fit.py to the OpenRCX extraction of this level's routed database (run R7, the mean of
-# two successive layouts), since the values derived from the rules for an isolated wire missed it
-# by up to 53% on TopMetal1.
+# two successive layouts, and of three on TopMetal1, whose 2% of the wire fits within 1.4% only),
+# since the values derived from the rules for an isolated wire missed it by up to 53% on TopMetal1.
 # resistance and the rest are those of flow/tech/layer_rc.tcl
 
 set_layer_rc -layer Metal1    -resistance 6.94444e-04 -capacitance 1.07152e-04
@@ -9,7 +9,7 @@ set_layer_rc -layer Metal2    -resistance 4.44444e-04 -capacitance 1.56720e-04
 set_layer_rc -layer Metal3    -resistance 4.44444e-04 -capacitance 1.79020e-04
 set_layer_rc -layer Metal4    -resistance 4.44444e-04 -capacitance 1.77200e-04
 set_layer_rc -layer Metal5    -resistance 4.44444e-04 -capacitance 1.64090e-04
-set_layer_rc -layer TopMetal1 -resistance 1.10865e-05 -capacitance 1.28980e-04
+set_layer_rc -layer TopMetal1 -resistance 1.10865e-05 -capacitance 1.33000e-04
 set_layer_rc -layer TopMetal2 -resistance 5.55556e-06 -capacitance 1.16364e-04
 
 set_layer_rc -via TopVia1 -resistance 2.2000e-03
