@@ -18,7 +18,8 @@ include scripts/layout_checks.mk
 include tools/reset_x.mk
 
 .PHONY: help FORCE cases check-cases test-model bench coverage mutants early route-all scan-shift-all \
-        check-floorplan-all check-floorplan-final-all equivalence-all own-checks test-own-checks signoff ci
+        check-floorplan-all check-floorplan-final-all scan-chains-all test-scan-chains equivalence-all own-checks \
+        test-own-checks signoff ci
 
 help:
 	@echo "make ci              what continuous integration runs"
@@ -83,6 +84,19 @@ scan-shift-all:
 	$(MAKE) scan-shift-hopacq_corr test-scan-shift-hopacq_corr
 	$(MAKE) scan-shift-hopacq test-scan-shift-hopacq
 
+# chain count, lengths within 10% and lockup latches of each level's stitched chains
+SCAN_CHAIN_COUNT := 8
+scan-chains-all:
+	@for level in hopacq_corr hopacq; do \
+	    tclsh scripts/scan_chains.tcl build/$$level/scan/chains.txt $(SCAN_CHAIN_COUNT) || exit 1; \
+	done
+
+test-scan-chains:
+	@for level in hopacq_corr hopacq; do \
+	    tclsh tests/test_scan_chains.tcl build/$$level/scan/chains.txt $(SCAN_CHAIN_COUNT) \
+	        build/checks/scan_chains/$$level || exit 1; \
+	done
+
 # the last netlist of the flow, scan held off
 equivalence-all:
 	$(MAKE) equivalence LEVEL=hopacq_corr EQ_NETLIST=build/hopacq_corr/9_finish.v
@@ -90,10 +104,10 @@ equivalence-all:
 
 # the project's own checks of what sign-off does not measure, on the routed levels and the
 # sign-off runs in $(SIGNOFF_DIR_hopacq_corr) and $(SIGNOFF_DIR_hopacq)
-own-checks: check-floorplan-all check-floorplan-final-all scan-shift-all equivalence-all reset-x reset-x-netlist \
+own-checks: check-floorplan-all check-floorplan-final-all scan-chains-all scan-shift-all equivalence-all reset-x reset-x-netlist \
         flat-timing slack-correlation rc-correlation ir-total stage-margins
 
-test-own-checks: test-check-floorplan test-timing-checks test-layout-checks test-reset-x
+test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-reset-x
 
 # full sign-off from the sources: the partition first, since the top's run reads its report
 SIGNOFF_ARGS ?=
@@ -102,5 +116,5 @@ signoff: route-all handoff
 	$(SIGNOFF) run signoff/hopacq.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks test-own-checks
 
-ci: test-model check-cases bench coverage mutants route-all scan-shift-all check-floorplan-all \
+ci: test-model check-cases bench coverage mutants route-all scan-chains-all scan-shift-all check-floorplan-all \
     check-floorplan-final-all early equivalence-all reset-x test-own-checks

@@ -439,6 +439,7 @@ def main():
     flat.add_argument("--block-report")
     flat.add_argument("--views", nargs="*", default=[])
     flat.add_argument("--hold-bound", type=float, default=0.050)
+    flat.add_argument("--pending", help="list of open items, whose key flat_timing.TOP keeps a miss open")
     flat.add_argument("--out", required=True)
 
     correlation = commands.add_parser("correlation")
@@ -452,13 +453,31 @@ def main():
     correlation.add_argument("--views", nargs="*", default=[])
     correlation.add_argument("--count", type=int, default=200)
     correlation.add_argument("--bound", type=float, default=0.150)
+    correlation.add_argument("--pending", help="list of open items, whose key slack_correlation.LEVEL keeps a miss open")
     correlation.add_argument("--out", required=True)
 
     options = parser.parse_args()
     if options.command == "flat":
         lines, passed = compare_flat(options)
+        key = f"flat_timing.{options.top}"
     else:
         lines, passed = compare_correlation(options)
+        key = f"slack_correlation.{options.level}"
+
+    # a listed miss stays open, and a listed check that passes is a fault of the list
+    if options.pending:
+        try:
+            with open(options.pending) as listing:
+                listed = key in {line.split()[0] for line in listing if line.strip()}
+        except OSError as error:
+            lines.append(f"FAIL cannot read {options.pending}: {error}")
+            listed, passed = False, False
+        if listed and passed:
+            lines.append(f"FAIL {key} is listed as pending but passes")
+            passed = False
+        elif listed:
+            lines.append(f"OPEN the faults above are listed as pending ({key})")
+            passed = True
     text = "\n".join(lines) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(options.out)), exist_ok=True)
     with open(options.out, "w") as out:

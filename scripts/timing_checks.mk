@@ -53,7 +53,7 @@ flat-timing: $(flat_runs:%=flat-timing-%)
 	    $(if $(filter signoff,$(FLAT_PARASITICS)),--block-report $(SIGNOFF_DIR_hopacq_corr)/report.json) \
 	    --views $(FLAT_CORNERS:%=$(VIEWS)/hopacq_corr_%.lib) \
 	    $(flat_runs:%=--flat $(TIMING_CHECKS)/flat/%) $(flat_runs:%=--hier $(TIMING_CHECKS)/views/%) \
-	    --hold-bound $(FLAT_HOLD_BOUND) --out $(TIMING_CHECKS)/flat_timing.txt
+	    --hold-bound $(FLAT_HOLD_BOUND) --pending signoff/pending --out $(TIMING_CHECKS)/flat_timing.txt
 
 # slack at global route against slack on sign-off's extraction
 CORRELATION_PATHS ?= 200
@@ -80,7 +80,7 @@ slack-correlation-$1:
 	    $$(addprefix --signoff ,$$(wildcard $$(SIGNOFF_DIR_$1)/timing/func/$$(CELL_CORNER_slow)/sta.tsv)) \
 	    --report-json $$(SIGNOFF_DIR_$1)/report.json --layout $$(BUILD_DIR)/$1/9_finish.def $$(BUILD_DIR)/$1/9_finish.gds \
 	    --groute-db $$(BUILD_DIR)/$1/7_groute.odb $$(if $$(filter hopacq,$1),--views $$(VIEWS)/hopacq_corr_slow.lib) \
-	    --count $$(CORRELATION_PATHS) --bound $$(CORRELATION_BOUND) --out $$(TIMING_CHECKS)/slack_correlation_$1.txt
+	    --count $$(CORRELATION_PATHS) --bound $$(CORRELATION_BOUND) --pending signoff/pending --out $$(TIMING_CHECKS)/slack_correlation_$1.txt
 
 .PHONY: slack-correlation-$1
 endef

@@ -35,12 +35,14 @@ def setup(tmp_path, count=260):
     return estimate, final, report, layout, groute
 
 
-def run(tmp_path, estimate, final, report, layout, groute, signoff=None):
+def run(tmp_path, estimate, final, report, layout, groute, signoff=None, pending=None):
     command = [sys.executable, str(SCRIPT), "correlation", "--level", "top",
                "--estimate", str(estimate), "--final", str(final), "--report-json", str(report),
                "--layout", str(layout), "--groute-db", str(groute), "--out", str(tmp_path / "report.txt")]
     if signoff:
         command += ["--signoff", str(signoff)]
+    if pending:
+        command += ["--pending", str(pending)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -126,3 +128,24 @@ def test_signoff_facts_are_read(tmp_path):
     status, output = run(tmp_path, write_endpoints(tmp_path / "groute.tsv", estimate),
                          write_endpoints(tmp_path / "final.tsv", final), report, layout, groute, signoff=facts)
     assert status == 1, output
+
+
+def test_listed_miss_stays_open(tmp_path):
+    estimate, final, report, layout, groute = setup(tmp_path)
+    final["u_core.r[17]$_DFF_PP0_/D"] = estimate["u_core.r[17]$_DFF_PP0_/D"] + 0.3
+    pending = tmp_path / "pending"
+    pending.write_text("slack_correlation.top  one endpoint apart\n")
+    status, output = run(tmp_path, write_endpoints(tmp_path / "groute.tsv", estimate),
+                         write_endpoints(tmp_path / "final.tsv", final), report, layout, groute, pending=pending)
+    assert status == 0, output
+    assert "OPEN" in output
+
+
+def test_listed_pass_fails(tmp_path):
+    estimate, final, report, layout, groute = setup(tmp_path)
+    pending = tmp_path / "pending"
+    pending.write_text("slack_correlation.top  listed while it passes\n")
+    status, output = run(tmp_path, write_endpoints(tmp_path / "groute.tsv", estimate),
+                         write_endpoints(tmp_path / "final.tsv", final), report, layout, groute, pending=pending)
+    assert status != 0, output
+    assert "listed as pending but passes" in output
