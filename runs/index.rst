@@ -119,3 +119,25 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 790,042
      - :doc:`r06_top_signoff_fixes`
+   * - R7
+     - hopacq_corr
+     - bed7d41
+     - detailed route, GDS, full sign-off, recorded
+     - +0.333 (flow), +0.226 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 408,028
+     - :doc:`r07_closure_and_own_checks`
+   * - R7
+     - hopacq
+     - da2678b
+     - detailed route, GDS, full sign-off, recorded
+     - +0.372 (flow), +0.260 (sign-off)
+     - 0.00
+     - +0.078 (sign-off)
+     - 0
+     - 0
+     - 793,931
+     - :doc:`r07_closure_and_own_checks`
