@@ -4,6 +4,7 @@
 import argparse
 import sys
 import time
+import unittest.mock
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -26,6 +27,9 @@ SYMBOL_OFFSET = 224
 CYCLES_PER_ACCESS = 16
 
 FULL_RUN = model.CTRL_CHZ_EN | model.CTRL_ENG_EN
+
+# channels 16p to 16p + 15 are reported by partition p
+PARTITION_CHANNELS = 16
 
 
 def prototype_filter():
@@ -426,7 +430,41 @@ def rank_order(num_bins):
     return case
 
 
-CASES = [workload, saturation, config_traffic, hold_release, multi_node, rank_order]
+def magnitude_order(num_bins):
+    rng = np.random.RandomState(31)
+    dwell_len, dwells = 8, 6
+    count = num_samples(dwell_len, dwells)
+    tables = family_tables(rng)
+    pre_lo, pre_hi = preamble_words(rng, dwell_len)
+    samples = quantize(noise(rng, 8.0, count))
+
+    # with CFAR_SCALE 0 every magnitude above zero reaches the dwell energy, and the noise
+    # keeps the correlation results near 4096, the first step of the magnitude
+    setup = setup_writes(prototype_filter(), tables, [pre_lo, pre_hi, 5, 0], 10, model.SCORE_MAX, 0, dwell_len,
+                         families=[0])
+    events = [(in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD)]
+    case = Case("magnitude_order", dwell_len, dwells, samples, setup, events)
+    words = case.run(num_bins).family_words()
+
+    # the seed is one of the few that give partition 0 a result whose parts differ by less
+    # than 32 and whose magnitude, taken in the other order, changes a family-bank word
+    def other_order(c_re, c_im):
+        a = np.abs(c_re)
+        b = np.abs(c_im)
+        near = (a != b) & (np.abs(a - b) < 32)
+        near[PARTITION_CHANNELS:] = False
+        first = np.where(near, np.minimum(a, b), np.maximum(a, b))
+        second = np.where(near, np.maximum(a, b), np.minimum(a, b))
+        return model.satu16((first + (second >> 1)) >> 12)
+
+    with unittest.mock.patch.object(model, "magnitude", other_order):
+        swapped = Case("magnitude_order", dwell_len, dwells, samples, setup, events).run(num_bins).family_words()
+    if swapped == words:
+        raise RuntimeError("magnitude_order: no magnitude in partition 0 depends on the order of its parts")
+    return case
+
+
+CASES = [workload, saturation, config_traffic, hold_release, multi_node, rank_order, magnitude_order]
 
 
 # case files

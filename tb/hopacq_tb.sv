@@ -1187,7 +1187,7 @@ module hopacq_tb;
     run_case(case_name, 0);
   endtask
 
-  // late and dropped strobes, dropped commands
+  // late and dropped strobes, dropped commands, then late strobes on unsaturated metrics
   task automatic test_fe_spacing();
     int dropped;
     int resp;
@@ -1229,6 +1229,21 @@ module hopacq_tb;
     join
     note($sformatf("%0d extra strobes, %0d late strobes", extra_strobes, late_strobes));
     final_checks(dropped + extra_strobes);
+
+    // A late strobe leaves a partition idle between two correlations, which the
+    // saturated metrics above would hide, so the same spacing runs once more on a
+    // case in which every magnitude reaches the scores.
+    phase = "core reset between cases";
+    pulse_core_reset(CORE_RESET_CYCLES);
+    rt_count = 0;
+    samples_sent = 0;
+    extra_strobes = 0;
+    late_strobes = 0;
+    score_stride = 1;
+    setup_case("magnitude_order");
+    run_traffic();
+    note($sformatf("%0d extra strobes, %0d late strobes", extra_strobes, late_strobes));
+    final_checks(extra_strobes);
     report_latency();
   endtask
 
