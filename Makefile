@@ -25,7 +25,7 @@ help:
 	@echo "make ci              what continuous integration runs"
 	@echo "make test-model      reference model tests"
 	@echo "make cases           regenerate tests/cases from the model"
-	@echo "make bench           sign-off checks lock, design and bench at both levels"
+	@echo "make bench           sign-off checks lock, design and bench at both levels, and the long bench run"
 	@echo "make coverage        sign-off coverage check at both levels"
 	@echo "make mutants         sign-off mutant check at both levels"
 	@echo "make synth LEVEL=L   synthesis of one level (hopacq_corr or hopacq)"
@@ -57,6 +57,7 @@ test-model:
 bench:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq_corr-bench
 	$(SIGNOFF) run signoff/hopacq.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq-bench
+	tests/bench/run.sh long_dwell
 
 coverage:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq_corr-coverage

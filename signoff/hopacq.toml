@@ -94,3 +94,9 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# one dwell longer than 2048 frames, about a million core cycles, too long for the bench's runs
+[[extra_bench]]
+top = "hopacq_tb"
+files = ["tb/hopacq_tb.sv"]
+plusargs = ["+test=long_dwell"]

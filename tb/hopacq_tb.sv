@@ -1844,6 +1844,31 @@ module hopacq_tb;
                 "coefficient after a refused write");
   endtask
 
+  // A DWELL_LEN above 2048 is the only one that counts frames into bit 11 of the dwell
+  // timer, and the junk samples of one such dwell take about a million core cycles.
+  localparam int LONG_DWELL = 2049;
+
+  task automatic test_long_dwell();
+    phase = "setup";
+    watchdog_limit = core_cycle + 8 * 64 * (LONG_DWELL + 2) + 40000;
+    wait_status(STATUS_CORE_READY, 1'b1, 2000, "core ready");
+    write_expect(REG_DWELL_LEN, LONG_DWELL, OKAY, "DWELL_LEN");
+    write_expect(REG_CTRL, CTRL_CHZ_EN, OKAY, "CTRL");
+    wait_status(STATUS_CHZ_RUN, 1'b1, 2000, "channelizer start");
+
+    // frame m is dealt while the samples of frame m + 2 arrive, and the dwell ends with
+    // frame LONG_DWELL - 1
+    phase = "traffic";
+    strobe_junk(64 * (LONG_DWELL + 1));
+    core_wait(64);
+    read_expect(REG_FRAMES, LONG_DWELL - 1, 32'hffff_ffff, OKAY, "FRAMES one frame before the dwell end");
+    read_expect(REG_DWELLS, 0, 32'hffff_ffff, OKAY, "DWELLS one frame before the dwell end");
+    strobe_junk(64);
+    core_wait(64);
+    read_expect(REG_FRAMES, LONG_DWELL, 32'hffff_ffff, OKAY, "FRAMES");
+    read_expect(REG_DWELLS, 1, 32'hffff_ffff, OKAY, "DWELLS after one long dwell");
+  endtask
+
   function automatic string default_case(string name);
     case (name)
       "saturation", "config_traffic", "hold_release", "multi_node", "rank_order": return name;
@@ -1910,6 +1935,7 @@ module hopacq_tb;
       "reset_transfer": test_reset_transfer();
       "fe_spacing": test_fe_spacing();
       "axi_rules": test_axi_rules();
+      "long_dwell": test_long_dwell();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
