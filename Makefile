@@ -17,7 +17,7 @@ include scripts/timing_checks.mk
 include scripts/layout_checks.mk
 include tools/reset_x.mk
 
-.PHONY: help FORCE cases check-cases test-model bench coverage mutants early route-all scan-shift-all \
+.PHONY: help FORCE cases check-cases test-model bench coverage mutants mutant-proofs test-mutant-proofs early route-all scan-shift-all \
         check-floorplan-all check-floorplan-final-all scan-chains-all test-scan-chains equivalence-all own-checks \
         test-own-checks signoff ci
 
@@ -28,6 +28,7 @@ help:
 	@echo "make bench           sign-off checks lock, design and bench at both levels, and the long bench run"
 	@echo "make coverage        sign-off coverage check at both levels"
 	@echo "make mutants         sign-off mutant check at both levels"
+	@echo "make mutant-proofs   proofs that the mutants which the benches let through change no output"
 	@echo "make synth LEVEL=L   synthesis of one level (hopacq_corr or hopacq)"
 	@echo "make place-all       both levels through placement, partition first"
 	@echo "make route-all       both levels to GDS, with the partition's routed views"
@@ -66,6 +67,13 @@ coverage:
 mutants:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq_corr-mutants
 	$(SIGNOFF) run signoff/hopacq.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq-mutants
+
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --out build/formal
+
+test-mutant-proofs:
+	@mkdir -p build/checks/mutant_proofs
+	python3 -m pytest -q -p no:cacheprovider --basetemp=build/checks/mutant_proofs/tests tests/test_mutant_proofs.py
 
 # constraints and taps on the placed layouts
 early: build/hopacq_corr/5_place.def build/hopacq/5_place.def
@@ -108,7 +116,7 @@ equivalence-all:
 own-checks: check-floorplan-all check-floorplan-final-all scan-chains-all scan-shift-all equivalence-all reset-x reset-x-netlist \
         flat-timing slack-correlation rc-correlation ir-total stage-margins
 
-test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-reset-x
+test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-reset-x test-mutant-proofs
 
 # full sign-off from the sources: the partition first, since the top's run reads its report
 SIGNOFF_ARGS ?=
@@ -117,5 +125,5 @@ signoff: route-all handoff
 	$(SIGNOFF) run signoff/hopacq.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks test-own-checks
 
-ci: test-model check-cases bench coverage mutants route-all scan-chains-all scan-shift-all check-floorplan-all \
+ci: test-model check-cases bench coverage mutants mutant-proofs route-all scan-chains-all scan-shift-all check-floorplan-all \
     check-floorplan-final-all early equivalence-all reset-x test-own-checks
