@@ -141,3 +141,6 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 793,931
      - :doc:`r07_closure_and_own_checks`
+
+The mutants that R7's sign-off let through, and the bench runs and proofs that
+now answer them, are recorded in :doc:`mutants`.
