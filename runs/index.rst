@@ -203,3 +203,6 @@ port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
 The stage and sign-off setup slack of every recorded run are kept in
 ``stage_slack.csv``, one row for each run, level and stage, from which the
 stage margins of the integration notes are derived (section Stage margins).
+
+The mutants that R7's sign-off let through, and the bench runs and proofs that
+now answer them, are recorded in :doc:`mutants`.
