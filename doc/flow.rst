@@ -326,7 +326,9 @@ Views
 The abstract and the views are written one corner a session, from a copy of the
 flow SDC without ``set_driving_cell``, because the timing model would otherwise
 count the driving cell of the clock port into every arc. The slow session also
-writes the LEF abstract. The partition's abstract (``make abstract``) comes
+writes the LEF abstract, which obstructs each used layer over the whole die,
+and then cuts every obstruction back around the layout's routing blockages, so
+that the top's keep-out stays free in its abstract. The partition's abstract (``make abstract``) comes
 from its placed database with estimated wires and serves the top from floorplan
 to scan stitching. The partition's views (``make views``) come from its final
 database and SPEF and serve the top's later stages and its GDS. The top's views

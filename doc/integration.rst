@@ -49,8 +49,8 @@ them with the final DEF: ports and directions in both views, the outline, every
 LEF pin shape against the layout's pin shape, the obstructions over every layer
 that the layout uses, the keep-out, the clock pins and a timing arc at every
 constrained port. ``make test-check-views`` shows it failing on spoiled views.
-On the views of R7 every item passes except the keep-out (see Physical). The
-check also reports two points that are not failures. The four inputs
+On the views of R8, written again after the abstract was cut back around the
+keep-out, every item passes. The check also reports two points that are not failures. The four inputs
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` drive nothing, so the model has
 no arc at them. ``scan_out[7]`` is launched by ``clk_ctrl`` in the model while
 the SDC budgets it against ``clk_core``, because chain 7 of the top ends in the
@@ -120,11 +120,11 @@ The outline is a rectangle of 3,360 x 2,079.7 um. A 400 x 400 um area at the
 south-west corner holds no cells and no metal below TopMetal2; it is kept for
 the chip's fuse bank and its programming clamp. The layout holds blockages on
 Metal1 to TopMetal1 over it, and only the block's TopMetal2 straps cross it.
-Note that the LEF of R7 obstructs the whole area on every layer, TopMetal2
-included, so a chip router working from the abstract sees it as taken. Until
-the abstract is cut back, the chip must use the area from the DEF or GDS. The front-end bus enters on the
+The LEF obstructs every routing layer over the rest of the die and leaves this
+area free on every layer, so the chip's router sees only the TopMetal2 straps
+there, as pins of ``VDD`` and ``VSS``. The front-end bus enters on the
 west edge just above that area, the retune link leaves on the east edge, the
-AXI4-Lite port is on the north edge over the channels between the partitions,
+AXI4-Lite port is on the north edge over the column east of the partitions,
 and clocks, resets and scan are on the south edge. The block routes signals up
 to TopMetal1. TopMetal2 carries chip power across the whole block, and the
 chip's power straps join the block's TopMetal2 straps. The static IR drop limit
