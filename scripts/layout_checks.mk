@@ -37,7 +37,7 @@ STAGE_HISTORY := runs/stage_slack.csv
 stage-margins:
 	python3 scripts/stage_margins.py check --history $(STAGE_HISTORY) --build-dir $(BUILD_DIR) \
 	    --partition-signoff $(SIGNOFF_DIR_hopacq_corr) --top-signoff $(SIGNOFF_DIR_hopacq) \
-	    --target stage-margins --out doc/stage_margins.rst
+	    --target stage-margins --pending signoff/pending --out doc/stage_margins.rst
 
 # a signed-off run's stage and sign-off slack into the history, in place of its earlier rows:
 # make stage-history RUN=R8, with COMMIT_hopacq_corr and COMMIT_hopacq where the levels were

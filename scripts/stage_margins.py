@@ -336,7 +336,8 @@ def check(args):
                 faults.append(f"{label}: {level} has no {stage} report, which the other level has")
                 missed.append(names[level])
             elif float(slack) < found["margin"]:
-                faults.append(f"{label}: {level} at {ns(slack)} ns misses its margin of {margin_text(found['margin'])}")
+                faults.append((f"stage_margins.{level}.{stage}",
+                               f"{label}: {level} at {ns(slack)} ns misses its margin of {margin_text(found['margin'])}"))
                 missed.append(names[level])
         result = "missed by " + " and ".join(missed) if missed else "met"
         current_rows.append([label, margin_text(found["margin"])] + [slack_text(slack) for slack in slacks] + [result])
@@ -436,12 +437,28 @@ def check(args):
     for row in signoff_rows[1:]:
         print(f"  sign-off {row[0]}: setup {row[2]} ns, hold {row[3]} ns, {row[1]}")
     print(f"wrote {args.out}")
+
+    # a listed miss stays open, and a listed miss that no longer occurs is a fault of the list
+    listed = set()
+    if args.pending:
+        try:
+            with open(args.pending) as listing:
+                listed = {line.split()[0] for line in listing if line.strip().startswith("stage_margins.")}
+        except OSError as error:
+            faults.append(f"cannot read {args.pending}: {error}")
+    keyed = {fault[0] for fault in faults if isinstance(fault, tuple)}
+    for key in sorted(listed - keyed):
+        faults.append(f"{key} is listed as pending but its stage meets the margin")
+    open_faults = [fault for fault in faults if isinstance(fault, tuple) and fault[0] in listed]
+    faults = [fault for fault in faults if fault not in open_faults]
+    for key, text in open_faults:
+        print(f"OPEN {text} (pending: {key})")
     if faults:
         print(f"FAIL stage margins, {len(faults)} faults:")
         for fault in faults:
-            print(f"  {fault}")
+            print(f"  {fault[1] if isinstance(fault, tuple) else fault}")
         return 1
-    print("PASS stage margins")
+    print("OPEN stage margins, every miss listed as pending" if open_faults else "PASS stage margins")
     return 0
 
 
@@ -462,6 +479,7 @@ def main():
     commands.choices["add-run"].add_argument("--top-commit", required=True)
     commands.choices["check"].add_argument("--target", default="stage-margins", help="make target named in the record")
     commands.choices["check"].add_argument("--out", required=True)
+    commands.choices["check"].add_argument("--pending", help="list of open items, whose key stage_margins.LEVEL.STAGE keeps a miss open")
     args = parser.parse_args()
     return add_run(args) if args.command == "add-run" else check(args)
 

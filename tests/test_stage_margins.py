@@ -66,9 +66,9 @@ def add_run(tmp_path, run):
     return result.returncode, result.stdout
 
 
-def check(tmp_path):
+def check(tmp_path, *extra):
     out = tmp_path / "stage_margins.rst"
-    result = subprocess.run(command(tmp_path, "check", "--out", str(out)), capture_output=True, text=True)
+    result = subprocess.run(command(tmp_path, "check", "--out", str(out), *extra), capture_output=True, text=True)
     return result.returncode, result.stdout, out
 
 
@@ -170,6 +170,38 @@ def test_stage_missing_its_margin_fails(tmp_path):
     text = out.read_text()
     assert row(text, "clock tree      +0.25 ns").endswith("missed by top")
     assert "match no run in the history" in text
+
+
+def test_listed_miss_stays_open(tmp_path):
+    make_tree(tmp_path, wns={("hopacq", "6_cts"): 0.5})
+    assert add_run(tmp_path, "R1")[0] == 0
+    make_tree(tmp_path, wns={("hopacq", "6_cts"): 0.2})
+    pending = tmp_path / "pending"
+    pending.write_text("slack_correlation.hopacq  another item\nstage_margins.hopacq.6_cts  cause of the miss\n")
+    status, output, out = check(tmp_path, "--pending", str(pending))
+    assert status == 0, output
+    assert "OPEN clock tree: hopacq at +0.200 ns misses its margin of +0.25 ns (pending: stage_margins.hopacq.6_cts)" in output
+    assert "OPEN stage margins, every miss listed as pending" in output
+
+    # another stage's miss is not covered by the listed one
+    make_tree(tmp_path, wns={("hopacq", "6_cts"): 0.2, ("hopacq_corr", "7_groute"): 0.05})
+    status, output, out = check(tmp_path, "--pending", str(pending))
+    assert status == 1, output
+    assert "global route: hopacq_corr at +0.050 ns misses its margin" in output
+
+
+def test_listed_item_that_passes_fails(tmp_path):
+    make_tree(tmp_path)
+    assert add_run(tmp_path, "R1")[0] == 0
+    pending = tmp_path / "pending"
+    pending.write_text("stage_margins.hopacq.6_cts  cause of the miss\n")
+    status, output, out = check(tmp_path, "--pending", str(pending))
+    assert status == 1, output
+    assert "stage_margins.hopacq.6_cts is listed as pending but its stage meets the margin" in output
+
+    status, output, out = check(tmp_path, "--pending", str(tmp_path / "missing"))
+    assert status == 1, output
+    assert "cannot read" in output
 
 
 def test_negative_signoff_fails(tmp_path):
