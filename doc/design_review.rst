@@ -239,8 +239,9 @@ review, to judge it at global route; the review came before the sign-off runs.
        bank columns, but the banks' 10 um south halo cuts two of them, so one
        row runs through.
      - low
-     - Open. The comment in the partition's outline script overstates it; the
-       grid under the columns was signed off for IR drop in R7 and R8.
+     - Fixed. The comment in the partition's outline script now says that one
+       row runs under the columns. The grid under them was signed off for IR
+       drop in R7 and R8.
      - Sign-off IR drop of the partition (R8).
    * - 22
      - The partition's grid has no Metal5 over its logic, while the statement

@@ -1,6 +1,6 @@
 # The core is as tall as the two stacked banks, rounded up to whole rows, and three rows more.
-# Those rows run under the bank columns, and their rails join the grid over each column to the
-# band's, which the TopMetal1 stripes alone do not.
+# The banks' south halo cuts two of them, so one row runs under the bank columns, and its rails
+# join the grid over each column to the band's, which the TopMetal1 stripes alone do not.
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
