@@ -47,6 +47,7 @@ set slew_margin 10
 
 # routing
 set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_region_adjustments {}
 set antenna_diode sg13g2_antennanp
 set antenna_blocks {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set antenna_margin 10

@@ -43,10 +43,7 @@ if {$block_diodes} {
 }
 
 # capacity
-set_routing_layers -signal [join $route_layers -]
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/scripts/route_capacity.tcl
 
 # first route, judged before any repair
 global_route -congestion_report_file $build_dir/reports/7_groute_congestion.rpt -verbose

@@ -14,10 +14,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set_routing_layers -signal [join $route_layers -]
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/scripts/route_capacity.tcl
 global_route
 detailed_route -output_drc $build_dir/reports/8_droute_drc.rpt
 

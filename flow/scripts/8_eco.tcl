@@ -9,10 +9,7 @@ source flow/scripts/timing.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set_routing_layers -signal [join $route_layers -]
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/scripts/route_capacity.tcl
 
 proc extract_and_read {} {
     global build_dir
