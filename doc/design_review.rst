@@ -211,11 +211,11 @@ review, to judge it at global route; the review came before the sign-off runs.
        Metal4, so their 300 pins lie 0.16 um off the top's tracks and every
        connection needs an off-track access.
      - medium
-     - Open. A partition spacing of 24.84 um (pitch 819.84 um, 1,708 tracks)
-       puts every partition on the grid and keeps the channels within 25 um.
-       The R8 top routed with no violation despite the off-track pins, so the
-       change waits for the next layout run.
-     - R8 detailed route (no violation); the fix is not yet run.
+     - Fixed. The partitions stand 24.84 um apart (pitch 819.84 um, 1,708
+       tracks), so every partition and its pins lie on the grid, and the
+       channels stay within 25 um.
+     - R9 floorplan check (channels 24.84 um) and detailed route (no
+       violation).
    * - 19
      - The upper reorder RAM faces south, against the specification's south
        row that faces north. The pair's register channel has about 154 tracks

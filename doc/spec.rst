@@ -431,7 +431,9 @@ only over the dwell RAM. This departs from the statement of work, which names
 Metal5 and TopMetal1 for the grid.
 
 The top is a rectangle of 3,360 x 2,080 um. The four partitions stand in one
-row along the north, 25 um apart, from the west core edge. The 95 um column
+row along the north, 24.84 um apart (a pitch of 819.84 um, 1,708 tracks of
+Metal2 and Metal4, so that every partition pin lies on the top's tracks), from
+the west core edge. The 96 um column
 that they leave free at the east end carries the AXI4-Lite nets: all 114
 AXI4-Lite pins are on the north edge over that column, and their nets and
 repeaters run down it to the top's strip. The channels between partitions
