@@ -196,6 +196,39 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 786,709
      - :doc:`r08_floorplan_closure`
+   * - R9 A to F
+     - hopacq
+     - working trees on 73525c2
+     - detailed route, eco, sign-off slack only
+     - -0.047 to +0.514 (global route), -0.040 to +0.488 (sign-off)
+     - -
+     - -
+     - 20 to 316 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - -
+     - :doc:`r09_route_estimate`
+   * - R9
+     - hopacq_corr
+     - 4d569a7
+     - rebuilt to R8's DEF, full sign-off, record compared
+     - +0.303 (flow), +0.239 (sign-off)
+     - 0.00
+     - +0.080 (sign-off)
+     - 0
+     - 0
+     - 409,300
+     - :doc:`r09_route_estimate`
+   * - R9
+     - hopacq
+     - 4d569a7
+     - detailed route, eco, GDS, full sign-off, recorded
+     - +0.491 (flow), +0.469 (sign-off)
+     - 0.00
+     - +0.073 (sign-off)
+     - 281 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 790,960
+     - :doc:`r09_route_estimate`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).

@@ -17,3 +17,13 @@ R8,hopacq,fecd440,6_cts,0.034,0.3703
 R8,hopacq,fecd440,7_groute,-0.129,0.3703
 R8,hopacq,fecd440,8_droute,0.460,0.3703
 R8,hopacq,fecd440,8_eco,0.460,0.3703
+R9,hopacq_corr,4d569a7,5_place,0.094,0.23925
+R9,hopacq_corr,4d569a7,6_cts,0.365,0.23925
+R9,hopacq_corr,4d569a7,7_groute,0.277,0.23925
+R9,hopacq_corr,4d569a7,8_droute,0.303,0.23925
+R9,hopacq_corr,4d569a7,8_eco,0.303,0.23925
+R9,hopacq,4d569a7,5_place,0.237,0.46936
+R9,hopacq,4d569a7,6_cts,0.034,0.46936
+R9,hopacq,4d569a7,7_groute,-0.892,0.46936
+R9,hopacq,4d569a7,8_droute,0.491,0.46936
+R9,hopacq,4d569a7,8_eco,0.491,0.46936
