@@ -229,6 +229,17 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 790,960
      - :doc:`r09_route_estimate`
+   * - release 1.0
+     - both
+     - 82d8dbd
+     - clean clone, make signoff, full sign-off of both levels, own checks
+     - +0.239 (partition), +0.469 (top), sign-off
+     - 0.00
+     - +0.080 (partition), +0.073 (top)
+     - as R9
+     - 0
+     - 409,300 and 790,960
+     - :doc:`release_1_0`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
