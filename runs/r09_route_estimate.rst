@@ -99,6 +99,29 @@ that the flat netlist cannot name for gates, or a different arrangement of the
 reorder pair, which is a floorplan change with its own review; neither was
 tried.
 
+Clock-tree repair, tried after the release
+------------------------------------------
+
+The clock-tree stage ends at +0.034 ns at the top because its hold repair may
+spend setup slack down to zero, and it pads the crossings from ``clk_ctrl`` into
+the 1.1 ns deeper ``clk_core`` tree with about 2.7 ns of delay cells. Two
+changes of ``flow/scripts/6_cts.tcl`` were built from the R9 placement in
+working trees of ``24b9d0f`` and timed by sign-off's slack check alone:
+
+===========================================  ========  ======  ======  ======  ========  ===========
+Clock-tree stage                             Clock     Global  Routed  Eco     Sign-off  Over 150 ps
+                                             tree      route                             (mean)
+===========================================  ========  ======  ======  ======  ========  ===========
+R9: hold repair down to zero setup slack     +0.034    -0.892  +0.491  +0.491  +0.469    61 (+142)
+H: hold repair keeps the +0.1 ns margin      +0.349    +0.165  +0.226  +0.530  +0.473    128 (+336)
+I: setup repaired again after hold repair    +0.602    +0.291  +0.426  +0.492  +0.325    12 (+27)
+===========================================  ========  ======  ======  ======  ========  ===========
+
+I meets every stage margin and brings the top's correlation misses from 61 to
+12, with no router violation, at 0.144 ns less sign-off slack than R9. It was
+found after the release run and is not in the flow: it needs a full sign-off
+of its own before it can replace R9.
+
 R9 sign-off
 -----------
 
