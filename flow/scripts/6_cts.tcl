@@ -74,6 +74,10 @@ report_clock_skew -hold >> $build_dir/reports/6_cts_skew.rpt
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+# hold repair may spend setup slack down to zero (the buffers it adds sit on
+# paths with little setup slack); a second setup pass brings the margin back
+# before global route, so that routing starts from a tree that meets it
+repair_timing -setup -setup_margin $setup_margin_cts
 restore_port_buffers
 detailed_placement
 check_placement -verbose
