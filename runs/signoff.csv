@@ -4,19 +4,19 @@ hopacq,bench_cycles,138059
 hopacq,bench_retune_latency_cycles,264
 hopacq,bench_traffic_end_ns,764137
 hopacq,bench_traffic_start_ns,120845
-hopacq,cell_area_um2,790960
+hopacq,cell_area_um2,782498
 hopacq,core_area_um2,6.91482e+06
 hopacq,die_area_um2,6.98793e+06
 hopacq,excepted_endpoints,8
 hopacq,exceptions,8
-hopacq,hold_slack_ns,0.072879
+hopacq,hold_slack_ns,0.072775
 hopacq,max_delays_ns,6.51
 hopacq,period_ns,6.51
-hopacq,power_mw,133.147
-hopacq,setup_slack_ns,0.469357
+hopacq,power_mw,133.047
+hopacq,setup_slack_ns,0.324994
 hopacq,synth_cells,36993
 hopacq,timed_endpoints,33475
-hopacq,wire_length_um,3.25791e+06
+hopacq,wire_length_um,3.24428e+06
 hopacq_corr,bench_correlation_interval_cycles,32
 hopacq_corr,bench_cycles,138059
 hopacq_corr,bench_retune_latency_cycles,264

@@ -27,3 +27,13 @@ R9,hopacq,4d569a7,6_cts,0.034,0.46936
 R9,hopacq,4d569a7,7_groute,-0.892,0.46936
 R9,hopacq,4d569a7,8_droute,0.491,0.46936
 R9,hopacq,4d569a7,8_eco,0.491,0.46936
+R10,hopacq_corr,54bdfa6,5_place,0.094,0.23925
+R10,hopacq_corr,54bdfa6,6_cts,0.365,0.23925
+R10,hopacq_corr,54bdfa6,7_groute,0.277,0.23925
+R10,hopacq_corr,54bdfa6,8_droute,0.303,0.23925
+R10,hopacq_corr,54bdfa6,8_eco,0.303,0.23925
+R10,hopacq,54bdfa6,5_place,0.237,0.32499
+R10,hopacq,54bdfa6,6_cts,0.602,0.32499
+R10,hopacq,54bdfa6,7_groute,0.291,0.32499
+R10,hopacq,54bdfa6,8_droute,0.426,0.32499
+R10,hopacq,54bdfa6,8_eco,0.492,0.32499
