@@ -240,6 +240,28 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 409,300 and 790,960
      - :doc:`release_1_0`
+   * - R10
+     - hopacq
+     - 54bdfa6 (record 0429dfe)
+     - detailed route, eco, GDS, full sign-off, recorded
+     - +0.492 (flow), +0.325 (sign-off)
+     - 0.00
+     - +0.073 (sign-off)
+     - 381 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 782,498
+     - :doc:`r10_clock_tree_repair`
+   * - R10 J to M
+     - hopacq
+     - working trees on 54bdfa6
+     - detailed route, eco, sign-off slack only (J, L)
+     - -2.041 to +0.502 (global route), -0.013 to +0.363 (sign-off)
+     - -
+     - -
+     - 9 to 283 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - -
+     - :doc:`r10_clock_tree_repair`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).

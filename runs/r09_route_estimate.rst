@@ -119,8 +119,8 @@ I: setup repaired again after hold repair    +0.602    +0.291  +0.426  +0.492  +
 
 I meets every stage margin and brings the top's correlation misses from 61 to
 12, with no router violation, at 0.144 ns less sign-off slack than R9. It was
-found after the release run and is not in the flow: it needs a full sign-off
-of its own before it can replace R9.
+found after the release run; run R10 takes it into the flow and signs it off
+(:doc:`r10_clock_tree_repair`).
 
 R9 sign-off
 -----------
