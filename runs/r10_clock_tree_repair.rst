@@ -64,7 +64,8 @@ global route at all 200 endpoints. Two items stay open in ``signoff/pending``:
   the wire; every other layer of both levels is within 1.5%. With the same
   value it read -2.5% on R9's layout. The extracted capacitance per um of
   TopMetal1 has been between 0.90e-4 and 1.13e-4 pF/um over the layouts of R8
-  to R10.
+  to R10, and 1.34e-4 in trial J below: the layer is 2 um thick, and its
+  value follows how many of its wires run side by side.
 
 Cause of the remaining correlation misses
 -----------------------------------------
@@ -107,6 +108,7 @@ L      J, and estimates from the kit's extraction   +0.325  +0.502  -0.078  +0.2
        rules
 M      TopMetal1 capacitance refitted to R10        +0.602  -0.482  +0.540  +0.540  -          283           -
        (8.98e-5 pF/um)
+J2     J, with every layer refitted to J's layout   +0.446  +0.206  +0.419  +0.419  +0.372     28            100 (+135)
 =====  ===========================================  ======  ======  ======  ======  =========  ============  ===========
 
 Slack in ns at the slow corner; a dash where the trial was not taken that far.
@@ -134,6 +136,13 @@ Slack in ns at the slow corner; a dash where the trial was not taken that far.
   extraction rules (trial D of R9 on the old tracks). Global route read
   +0.502 ns, the router's own extraction +0.273 ns after the ECO, but sign-off
   -0.013 ns, and 24 of 200 endpoints missed. Dropped.
+- J2 refits the five signal layers to J's own extraction, as R8 and R9 did
+  after a change of layout. On J's layout OpenRCX had read TopMetal1 at
+  1.34e-4 pF/um (-26.8% for the estimate) and Metal5 5.3% under the estimate:
+  with the tracks every 3.28 um, TopMetal1's wires run side by side at the
+  least spacing. With the refitted values, global routing used TopMetal1 less,
+  its extraction fell again (the estimate read +13.9%), and 100 of the 200
+  worst endpoints missed, global route low by 135 ps on average. Dropped.
 - M refits TopMetal1 to R10's extraction. The stages up to the clock tree are
   unchanged, since placement estimates do not read that layer, but global
   route's repair ended at -0.482 ns on three endpoints, under its stage margin.
