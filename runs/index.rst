@@ -251,11 +251,11 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 782,498
      - :doc:`r10_clock_tree_repair`
-   * - R10 J to M, J2
+   * - R10 J to N, J2
      - hopacq
      - working trees on 54bdfa6
      - detailed route, eco, sign-off slack only (J, J2, L)
-     - -2.041 to +0.502 (global route), -0.013 to +0.372 (sign-off)
+     - -3.602 to +0.502 (global route), -0.013 to +0.372 (sign-off)
      - -
      - -
      - 9 to 283 gcell edges over the adjusted capacity, none short of tracks

@@ -109,6 +109,8 @@ L      J, and estimates from the kit's extraction   +0.325  +0.502  -0.078  +0.2
 M      TopMetal1 capacitance refitted to R10        +0.602  -0.482  +0.540  +0.540  -          283           -
        (8.98e-5 pF/um)
 J2     J, with every layer refitted to J's layout   +0.446  +0.206  +0.419  +0.419  +0.372     28            100 (+135)
+N      TopMetal1 tracks every 4.56 um (every        +0.111  -3.602  -1.587  -1.047  -          24            -
+       other kit track), no TopMetal1 cut
 =====  ===========================================  ======  ======  ======  ======  =========  ============  ===========
 
 Slack in ns at the slow corner; a dash where the trial was not taken that far.
@@ -143,6 +145,11 @@ Slack in ns at the slow corner; a dash where the trial was not taken that far.
   least spacing. With the refitted values, global routing used TopMetal1 less,
   its extraction fell again (the estimate read +13.9%), and 100 of the 200
   worst endpoints missed, global route low by 135 ps on average. Dropped.
+- N takes every other track of the kit for TopMetal1, so that wires on
+  neighbouring tracks keep more than the least spacing and global routing
+  again counts one track for each wire, at the capacity that R10's global
+  routing had in effect. Global route read -3.602 ns on 85 endpoints and the
+  ECO ended at -1.047 ns. The cause was not traced; dropped.
 - M refits TopMetal1 to R10's extraction. The stages up to the clock tree are
   unchanged, since placement estimates do not read that layer, but global
   route's repair ended at -0.482 ns on three endpoints, under its stage margin.
