@@ -262,6 +262,17 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - -
      - :doc:`r10_clock_tree_repair`
+   * - release 1.1
+     - both
+     - 0429dfe
+     - clean clone, make signoff, full sign-off of both levels, own checks
+     - +0.239 (partition), +0.325 (top), sign-off
+     - 0.00
+     - +0.080 (partition), +0.073 (top)
+     - as R10
+     - 0
+     - 409,300 and 782,498
+     - :doc:`release_1_1`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
