@@ -479,3 +479,51 @@ bins and 438,000 um² with four. Three bins fit the partition's free area of
 about 667,000 um² of rows outside the macros and their halos at 62% with the
 tree and repair added (59.9%), and four do not (78.8%), so
 ``NUM_BINS`` is 3. With an odd count the centre lane has a phase step of zero.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made by changing
+metal and via layers alone. Spares stand in clusters, and every cluster holds
+the same mix, taken from the cells that the level's own logic uses:
+
+==================  =====  ==========================================
+Cell                Count  Use
+==================  =====  ==========================================
+``sg13g2_sdfrbpq_1``  2    scan flop with active-low reset
+``sg13g2_nand2_1``    2
+``sg13g2_nor2_1``     2
+``sg13g2_inv_1``      2
+``sg13g2_inv_4``      1    stronger inverter, also a driver
+``sg13g2_mux2_1``     1    ``sg13g2_mux2_2`` at the top
+``sg13g2_xnor2_1``    1
+``sg13g2_a22oi_1``    1
+``sg13g2_buf_4``      1
+==================  =====  ==========================================
+
+That is 13 cells a cluster. The clusters are placed after global placement on
+a square grid of 200 um over the core, where placed logic lies within half a
+pitch of the grid point, and more clusters are added until every placed logic
+cell has a cluster centre within 120 um. The insertion leaves that margin to
+the 150 um that the finished layout must hold, for the cells that clock tree
+and repair add later. Both the band and the register channel between the
+reorder RAMs at the top, and the AXI4-Lite column with its repeaters, are
+logic areas in this sense. The count that results must lie between 1% and 2%
+of the level's placed cells. A cluster takes the free sites nearest its grid
+point, on at most three rows, and its cells are fixed there.
+
+Every spare input is tied to the kit's tie-low cell, except the flops'
+``RESET_B``, which goes to the tie-high cell, so a spare flop has its clock
+held low, its scan enable low and its reset inactive. Each tie cell drives at
+most eight inputs (the fanout limit of the constraints) and stands in its
+cluster: four tie-low cells and one tie-high cell a cluster. Spare outputs are
+left open. Spares, their tie cells and their nets are named ``spare_*``
+(``spare_c07_nand2_1``, ``spare_c07_lo_0``) and marked so that no repair,
+sizing or placement step after insertion moves, resizes or removes them. The
+scan stitching skips them, so the chain counts and lengths are those of the
+functional flops alone.
+
+The finished layout of each level is checked for the count and mix of spares,
+for every spare input being tied and every spare output open, and for the
+largest distance from a logic cell to the centre of its nearest cluster
+(150 um).
