@@ -56,17 +56,10 @@ set cap_margin 20
 set slew_margin 10
 
 # routing
-# Over the south SRAM row TopMetal1 is the only free vertical layer, and the detailed router fits
-# fewer wires there than global routing counts, so the cut stays on that row alone. Without it the
-# router took detours of up to 1 mm over the reorder pair; over the rest of the die it only sent
-# global routes round tracks that the router then used.
+# TopMetal1's capacity is no longer cut over the south SRAM row: that cut stood in for the kit's
+# track pitch, which let global routing count two tracks for each TopMetal1 wire.
 set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
-set route_region_adjustments {
-    u_chz_pfb.u_delay1* TopMetal1 0.15
-    u_chz_reorder.*     TopMetal1 0.15
-    u_hyp_sweep.u_bank2* TopMetal1 0.15
-    u_hyp_sweep.u_bank3* TopMetal1 0.15
-}
+set route_region_adjustments {}
 set antenna_diode sg13g2_antennanp
 set antenna_blocks {hopacq_corr RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set antenna_margin 10

@@ -16,7 +16,9 @@ source flow/$level/floorplan.tcl
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1
+# TopMetal1 is 1.64 um wide at 1.64 um spacing, so on the kit's 2.28 um tracks a wire blocks its
+# neighbour and global routing counts two tracks for each one
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2
 
 # rows, cut out of a region (um) to whole sites and rows
