@@ -17,6 +17,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# A weak gate on a long band wire turns the spread of its wire's capacitance between global
+# routes and extraction into a spread of its delay. Holding slew to 1.2 ns keeps a 25% error in
+# load under about 150 ps of delay; the layout alone reads this limit.
+set_max_transition 1.2 [current_design]
+
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
