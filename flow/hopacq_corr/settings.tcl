@@ -61,3 +61,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin_eco 0.12
 set hold_margin_eco 0.03
 set eco_rounds 2
+
+# spares
+set spare_cells {
+    sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_inv_4 1
+    sg13g2_mux2_1 1 sg13g2_xnor2_1 1 sg13g2_a22oi_1 1 sg13g2_buf_4 1
+}
+set spare_pitch 200.0
+set spare_keep_radius 100.0
+set spare_reach 120.0
+set spare_tie_fanout 8
+set spare_share {1.0 2.0}

@@ -9,6 +9,8 @@ estimate_parasitics -placement
 repair_tie_fanout [join $tech_tie_low /]
 repair_tie_fanout [join $tech_tie_high /]
 
+source flow/scripts/spares.tcl
+
 buffer_ports
 repair_design
 
