@@ -52,10 +52,10 @@ proc clock_port {iterm} {
     return none
 }
 
-# scan flops by clock
+# scan flops by clock, spares left out
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict lappend flops [clock_port [$inst findITerm CLK]] $inst
     }
 }
