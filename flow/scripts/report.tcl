@@ -27,6 +27,7 @@ proc stage_report {stage started} {
     set flops 0
     set buffers 0
     set macros 0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} {
@@ -34,6 +35,10 @@ proc stage_report {stage started} {
             continue
         }
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         set name [$master getName]
         if {[regexp {^sg13g2_s?df} $name]} { incr flops }
         if {[regexp {^sg13g2_(buf|inv)_} $name]} { incr buffers }
@@ -42,8 +47,8 @@ proc stage_report {stage started} {
 
     set out [open $build_dir/reports/$stage.rpt w]
     puts $out "level $level, stage $stage, run time [expr {[clock seconds] - $started}] s"
-    puts $out [format "standard cells %d (flip-flops %d, buffers and inverters %d), macros %d" \
-        $cells $flops $buffers $macros]
+    puts $out [format "standard cells %d (flip-flops %d, buffers and inverters %d, spares and their ties %d), macros %d" \
+        $cells $flops $buffers $spares $macros]
     puts $out [format "standard-cell area %.0f um2, core %.0f um2, rows open to cells %.0f um2" \
         [standard_cell_area $block] [expr {($x1 - $x0) * ($y1 - $y0)}] [free_area $block]]
     puts $out [format "utilization %.1f %%" [utilization_pct $block]]
