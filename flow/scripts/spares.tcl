@@ -136,7 +136,7 @@ set low_inputs 0
 set high_inputs 0
 foreach member $members {
     foreach mterm [[lindex $member 0] getMTerms] {
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
         if {[$mterm getName] in $high_pins} { incr high_inputs } else { incr low_inputs }
     }
 }
@@ -231,7 +231,7 @@ proc add_cluster {x y} {
     foreach inst $cells {
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
             if {[$mterm getName] in $high_pins} {
                 $iterm connect $high_net
             } else {
