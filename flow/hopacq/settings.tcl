@@ -91,3 +91,7 @@ set spare_keep_radius 100.0
 set spare_reach 120.0
 set spare_tie_fanout 8
 set spare_share {1.0 2.0}
+# The register channel between the reorder RAMs is 94% full after global placement. Five clusters
+# there filled it and took the top's setup slack from +0.49 to -0.45 ns after the ECO, so its cells
+# are served from the band above the second RAM (about 105 um).
+set spare_keepouts {{u_chz_reorder.u_buf0.u_mem u_chz_reorder.u_buf1.u_mem}}

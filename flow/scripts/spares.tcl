@@ -51,22 +51,26 @@ proc intersect_intervals {left right} {
 }
 
 set free {}
+set open {}
 set orients {}
 dict for {row_index rows} $row_spans {
     dict set free $row_index [lsort -integer -index 0 [lmap row $rows {lrange $row 0 1}]]
     dict set orients $row_index [lindex $rows 0 2]
 }
 
-# take a box (dbu) out of the free sites
-proc occupy {x0 y0 x1 y1} {
-    global free core_x0 core_y0 site_width row_height
+# take a box (dbu) out of the free sites, and out of those open to clusters
+proc occupy {x0 y0 x1 y1 {maps {free open}}} {
+    global core_x0 core_y0 site_width row_height
     set from [expr {int(floor(double($x0 - $core_x0) / $site_width))}]
     set to [expr {int(ceil(double($x1 - $core_x0) / $site_width))}]
     set low [expr {int(floor(double($y0 - $core_y0) / $row_height))}]
     set high [expr {int(ceil(double($y1 - $core_y0) / $row_height))}]
-    for {set row_index $low} {$row_index < $high} {incr row_index} {
-        if {[dict exists $free $row_index]} {
-            dict set free $row_index [cut_intervals [dict get $free $row_index] $from $to]
+    foreach map $maps {
+        upvar #0 $map sites
+        for {set row_index $low} {$row_index < $high} {incr row_index} {
+            if {[dict exists $sites $row_index]} {
+                dict set sites $row_index [cut_intervals [dict get $sites $row_index] $from $to]
+            }
         }
     }
 }
@@ -117,6 +121,28 @@ if {[llength $logic] == 0} {
     error "spares: no placed logic"
 }
 
+# Clusters stay out of the box around each group of macros in spare_keepouts, unless a cell there
+# has no other spot within reach.
+set open $free
+foreach group $spare_keepouts {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach name $group {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "spares: no macro $name"
+        }
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    occupy $x0 $y0 $x1 $y1 open
+}
+
 # cluster mix, packed into three rows
 set db [ord::get_db]
 set members {}
@@ -157,9 +183,11 @@ foreach member [lsort -decreasing -integer -command {apply {{a b} {
 }
 set span [tcl::mathfunc::max {*}$widths]
 
-# the free three-row spot whose centre is nearest a point (um); returns the first site and row, or {}
-proc nearest_spot {x y} {
-    global free dbu core_x0 core_y0 site_width row_height span
+# the three-row spot of a site map whose centre is nearest a point (um); returns the first site,
+# the row and the distance, or {}
+proc nearest_spot {x y map} {
+    global dbu core_x0 core_y0 site_width row_height span
+    upvar #0 $map free
     set best {}
     set best_distance 1e12
     set target_x [expr {($x * $dbu - $core_x0) / $site_width - $span / 2.0}]
@@ -178,7 +206,7 @@ proc nearest_spot {x y} {
             set distance [expr {hypot($dx, $dy)}]
             if {$distance < $best_distance} {
                 set best_distance $distance
-                set best [list $start $row_index]
+                set best [list $start $row_index $distance]
             }
         }
     }
@@ -187,10 +215,13 @@ proc nearest_spot {x y} {
 
 # one cluster at the spot nearest a point; returns its centre in um
 set clusters {}
-proc add_cluster {x y} {
+proc add_cluster {x y {reach 1e12}} {
     global block clusters packed free orients core_x0 core_y0 site_width row_height span tech_tie_low tech_tie_high \
         high_pins spare_tie_fanout
-    set spot [nearest_spot $x $y]
+    set spot [nearest_spot $x $y open]
+    if {$spot eq "" || [lindex $spot 2] > $reach} {
+        set spot [nearest_spot $x $y free]
+    }
     if {$spot eq ""} {
         error [format "spares: no room for a cluster near %.1f %.1f um" $x $y]
     }
@@ -300,7 +331,7 @@ set grid_clusters [llength $clusters]
 while 1 {
     set worst [lindex [lsort -real -decreasing -indices $nearest] 0]
     if {[lindex $nearest $worst] <= $spare_reach} break
-    cover [add_cluster {*}[lindex $logic $worst]]
+    cover [add_cluster {*}[lindex $logic $worst] $spare_reach]
     if {[lindex $nearest $worst] > $spare_reach} {
         error [format "spares: no room for a cluster within %.0f um of %.1f %.1f um" $spare_reach {*}[lindex $logic $worst]]
     }
