@@ -120,7 +120,7 @@ equivalence-all:
 # the project's own checks of what sign-off does not measure, on the routed levels and the
 # sign-off runs in $(SIGNOFF_DIR_hopacq_corr) and $(SIGNOFF_DIR_hopacq)
 own-checks: check-floorplan-all check-floorplan-final-all scan-chains-all scan-shift-all equivalence-all reset-x reset-x-netlist \
-        flat-timing slack-correlation rc-correlation ir-total stage-margins
+        flat-timing slack-correlation rc-correlation ir-total stage-margins check-spares
 
 # the correlation checks' figures for a recorded run, read from build/checks: make correlation-records RUN=R8
 correlation-records:

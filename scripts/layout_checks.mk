@@ -2,7 +2,7 @@ SIGNOFF_DIR_hopacq ?= build/signoff/hopacq-final
 SIGNOFF_DIR_hopacq_corr ?= build/signoff/hopacq_corr-final
 LAYOUT_CHECKS := $(BUILD_DIR)/checks/layout
 
-.PHONY: rc-correlation ir-total stage-margins stage-history test-layout-checks
+.PHONY: rc-correlation ir-total stage-margins stage-history test-layout-checks check-spares
 
 # The routed databases are read in place and never named as prerequisites, so that these
 # checks cannot start a stage of the flow.
@@ -25,6 +25,22 @@ rc-correlation:
 	python3 scripts/rc_fit.py --layer-rc $(RC_TCL_hopacq) \
 	    --level hopacq $(LAYOUT_CHECKS)/hopacq.lengths $(LAYOUT_CHECKS)/hopacq.spef \
 	    --out $(LAYOUT_CHECKS)/rc_correlation_hopacq.txt
+
+# count, mix, tie-offs and reach of the spare cells
+# SPARES_BUILD_DIR can name another run's build folder, which is then only read.
+SPARES_BUILD_DIR ?= $(BUILD_DIR)
+check-spares:
+	@test -n "$(PNR)" || { echo "PNR is not defined: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECKS)
+	@status=0; for level in hopacq_corr hopacq; do \
+	    echo "$$level spare cells"; \
+	    SPARE_LEVEL=$$level SPARE_ODB=$(SPARES_BUILD_DIR)/$$level/9_finish.odb \
+	    SPARE_CHAINS=$(SPARES_BUILD_DIR)/$$level/scan/chains.txt SPARE_CELLS=$(TECH_DIR)/cells.tcl \
+	    SPARE_RESULT=$(LAYOUT_CHECKS)/spares_$$level.txt SPARE_CLUSTERS=$(LAYOUT_CHECKS)/spares_$$level.clusters \
+	    $(PNR) scripts/check_spares.tcl > $(LAYOUT_CHECKS)/spares_$$level.log 2>&1; \
+	    result=$$?; grep -E '^(PASS|FAIL) ' $(LAYOUT_CHECKS)/spares_$$level.log || tail -20 $(LAYOUT_CHECKS)/spares_$$level.log; \
+	    [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
 
 # static IR drop of the top and a partition together
 ir-total:
