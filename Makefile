@@ -130,7 +130,8 @@ correlation-records:
 	    --level hopacq_corr $(SIGNOFF_DIR_hopacq_corr) --level hopacq $(SIGNOFF_DIR_hopacq) \
 	    --target correlation-records --out doc/correlation.rst
 
-test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-reset-x test-mutant-proofs
+test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-check-spares test-reset-x \
+    test-mutant-proofs
 
 # full sign-off from the sources: the partition first, since the top's run reads its report
 SIGNOFF_ARGS ?=

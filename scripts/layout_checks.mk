@@ -2,7 +2,7 @@ SIGNOFF_DIR_hopacq ?= build/signoff/hopacq-final
 SIGNOFF_DIR_hopacq_corr ?= build/signoff/hopacq_corr-final
 LAYOUT_CHECKS := $(BUILD_DIR)/checks/layout
 
-.PHONY: rc-correlation ir-total stage-margins stage-history test-layout-checks check-spares
+.PHONY: rc-correlation ir-total stage-margins stage-history test-layout-checks check-spares test-check-spares
 
 # The routed databases are read in place and never named as prerequisites, so that these
 # checks cannot start a stage of the flow.
@@ -41,6 +41,12 @@ check-spares:
 	    result=$$?; grep -E '^(PASS|FAIL) ' $(LAYOUT_CHECKS)/spares_$$level.log || tail -20 $(LAYOUT_CHECKS)/spares_$$level.log; \
 	    [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
+
+test-check-spares:
+	@test -n "$(PNR)" || { echo "PNR is not defined: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECKS)
+	PNR="$(PNR)" SPARE_LEFS="$(filter %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(KIT_LEFS))" SPARE_CELLS=$(TECH_DIR)/cells.tcl \
+	    python3 -m pytest -q -p no:cacheprovider --basetemp=$(LAYOUT_CHECKS)/spare_tests tests/test_check_spares.py
 
 # static IR drop of the top and a partition together
 ir-total:

@@ -1,0 +1,95 @@
+import os
+import re
+import shlex
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "check_spares.tcl"
+CASES = ROOT / "tests" / "spare_cases.tcl"
+
+
+def environment(name):
+    value = os.environ.get(name, "")
+    assert value, f"{name} is not set: run this test through make test-check-spares"
+    return value
+
+
+def layout_tool():
+    return shlex.split(environment("PNR"))
+
+
+def build(tmp_path, case, level="hopacq_corr"):
+    env = dict(os.environ, SPARE_LEFS=environment("SPARE_LEFS"), SPARE_LEVEL=level, SPARE_CASE=case,
+               SPARE_WORK=str(tmp_path))
+    done = subprocess.run(layout_tool() + [str(CASES)], env=env, capture_output=True, text=True, cwd=ROOT)
+    assert done.returncode == 0 and (tmp_path / f"{case}.odb").exists(), done.stdout + done.stderr
+    return tmp_path / f"{case}.odb", tmp_path / f"{case}.chains"
+
+
+def check(tmp_path, database, chains, level="hopacq_corr"):
+    result = tmp_path / "result.txt"
+    clusters = tmp_path / "clusters.txt"
+    env = dict(os.environ, SPARE_LEVEL=level, SPARE_ODB=str(database), SPARE_CHAINS=str(chains),
+               SPARE_CELLS=environment("SPARE_CELLS"), SPARE_RESULT=str(result), SPARE_CLUSTERS=str(clusters))
+    done = subprocess.run(layout_tool() + [str(CHECK)], env=env, capture_output=True, text=True, cwd=ROOT)
+    verdicts = {}
+    for line in done.stdout.splitlines():
+        match = re.match(r"(PASS|FAIL) (.+?)\s{2,}", line)
+        if match:
+            verdicts[match.group(2)] = match.group(1)
+    return done.returncode, verdicts, done.stdout + done.stderr, clusters
+
+
+ITEMS = ["spares found", "cluster mix", "spare count", "inputs tied", "tie fanout", "outputs open",
+         "spare nets", "placed", "off scan chains", "logic to cluster"]
+
+
+@pytest.mark.parametrize("level", ["hopacq_corr", "hopacq"])
+def test_good_layout_passes(tmp_path, level):
+    status, verdicts, output, clusters = check(tmp_path, *build(tmp_path, "good", level), level=level)
+    assert status == 0, output
+    assert verdicts == {item: "PASS" for item in ITEMS}, output
+    rows = [line.split() for line in clusters.read_text().splitlines() if not line.startswith("#")]
+    assert [row[0] for row in rows] == ["c00", "c01", "c02", "c03"]
+    assert all(row[3] == "18" for row in rows)
+    assert sum(int(row[4]) for row in rows) > 3000
+
+
+@pytest.mark.parametrize("case, level, failing", [
+    ("output_on_logic", "hopacq_corr", {"outputs open", "spare nets"}),
+    ("input_untied", "hopacq_corr", {"inputs tied"}),
+    ("reset_low", "hopacq_corr", {"inputs tied"}),
+    ("tie_overload", "hopacq_corr", {"tie fanout"}),
+    ("missing_cell", "hopacq_corr", {"cluster mix"}),
+    ("far_cluster", "hopacq_corr", {"logic to cluster"}),
+    ("unplaced", "hopacq_corr", {"placed"}),
+    ("chained", "hopacq_corr", {"off scan chains"}),
+    ("count_low", "hopacq_corr", {"spare count"}),
+    ("wrong_mux", "hopacq", {"cluster mix"}),
+    ("none", "hopacq_corr", {"spares found"}),
+])
+def test_spoiled_layout_fails(tmp_path, case, level, failing):
+    status, verdicts, output, _ = check(tmp_path, *build(tmp_path, case, level), level=level)
+    assert status != 0, output
+    assert {item for item, verdict in verdicts.items() if verdict == "FAIL"} == failing, output
+
+
+def test_far_cluster_names_the_worst_cell(tmp_path):
+    _, _, output, _ = check(tmp_path, *build(tmp_path, "far_cluster"))
+    line = next(line for line in output.splitlines() if line.startswith("FAIL logic to cluster"))
+    distance = float(re.search(r"([\d.]+) um at most", line).group(1))
+    assert distance > 150 and "u_logic.g[" in line, line
+
+
+def test_missing_input_fails(tmp_path):
+    database, chains = build(tmp_path, "good")
+    status, _, output, _ = check(tmp_path, database, tmp_path / "absent.chains")
+    assert status != 0 and "cannot read" in output, output
+    status, _, output, _ = check(tmp_path, tmp_path / "absent.odb", chains)
+    assert status != 0 and "cannot read" in output, output
+    chains.write_text("0 0 spare\n")
+    status, _, output, _ = check(tmp_path, database, chains)
+    assert status != 0 and "cannot parse" in output, output
