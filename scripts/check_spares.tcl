@@ -386,11 +386,18 @@ if {[llength $logic] == 0} {
 
 # cluster table
 set out [open $::env(SPARE_CLUSTERS) w]
-puts $out "# level $level: cluster, centre x and y (um), cells with ties, logic cells nearest to it, farthest of them (um)"
+puts $out "# level $level: cluster, centre x and y (um), spares, ties, logic cells nearest to it, farthest of them (um)"
 foreach {cluster cx cy} [lsort -stride 3 -dictionary $centres] {
+    set ties 0
+    foreach inst [dict get $spares $cluster] {
+        if {[[$inst getMaster] getName] in [list $tie_high_master $tie_low_master]} {
+            incr ties
+        }
+    }
     set count [expr {[dict exists $served $cluster] ? [dict get $served $cluster] : 0}]
     set far [expr {[dict exists $reach $cluster] ? [dict get $reach $cluster] : 0.0}]
-    puts $out [format "%s %.1f %.1f %d %d %.1f" $cluster $cx $cy [llength [dict get $spares $cluster]] $count $far]
+    puts $out [format "%s %.1f %.1f %d %d %d %.1f" $cluster $cx $cy \
+        [expr {[llength [dict get $spares $cluster]] - $ties}] $ties $count $far]
 }
 close $out
 

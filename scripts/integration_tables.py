@@ -167,11 +167,34 @@ def chain_lengths(specs):
     return rows
 
 
+# spare clusters as the spare check wrote them: cluster, centre x and y, spares, ties,
+# logic cells nearest to it, farthest of them
+
+def spare_clusters(path):
+    rows = []
+    for line in read(path).splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 7 or not re.fullmatch(r"c\d+", fields[0]):
+            fail(f"cannot parse the cluster line of {path}: {line!r}")
+        try:
+            x, y, far = float(fields[1]), float(fields[2]), float(fields[6])
+            spares, ties, served = int(fields[3]), int(fields[4]), int(fields[5])
+        except ValueError:
+            fail(f"cannot parse the cluster line of {path}: {line!r}")
+        rows.append([fields[0], f"{x:.1f}", f"{y:.1f}", spares, ties, served, f"{far:.1f}"])
+    if not rows:
+        fail(f"{path} lists no spare cluster")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH")
     parser.add_argument("--chains", action="append", default=[], help="PATH or PATH@INSTANCE:OFFSET")
+    parser.add_argument("--spares", action="append", default=[], help="LEVEL=PATH of the spare check's cluster table")
     parser.add_argument("--run", required=True)
     parser.add_argument("--target", required=True)
     parser.add_argument("--out", required=True)
@@ -212,6 +235,24 @@ def main():
                   f"Scan flops on each chain of run {args.run}, from the scan stage's chain lists "
                   "(lockup latches not counted).", ""]
         lines += table(["Chain", "Level", "Flops", "Clock"], chain_lengths(args.chains))
+
+    if args.spares:
+        lines += [".. _spare-cells:", "", "Spare cells", "~~~~~~~~~~~", "",
+                  f"Spare clusters of each level in run {args.run}, from the spare check's cluster tables. "
+                  "Centres are those of the cluster's bounding box in the level's own coordinates. "
+                  "Each logic cell is counted at its nearest cluster, and the last column gives the "
+                  "farthest of them.", ""]
+        for spec in args.spares:
+            level, _, path = spec.partition("=")
+            if not path:
+                fail(f"--spares takes LEVEL=PATH, not {spec!r}")
+            rows = spare_clusters(path)
+            spares = sum(row[3] for row in rows)
+            ties = sum(row[4] for row in rows)
+            farthest = max(float(row[6]) for row in rows)
+            lines += [f"``{level}`` holds {spares} spare cells and {ties} tie cells in {len(rows)} clusters, "
+                      f"and its farthest logic cell is {farthest:.1f} um from a cluster centre.", ""]
+            lines += table(["Cluster", "x (um)", "y (um)", "Spares", "Ties", "Logic cells", "Farthest (um)"], rows)
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))

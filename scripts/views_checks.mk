@@ -45,12 +45,15 @@ test-check-views:
 	@mkdir -p $(VIEWS_CHECKS)/tests
 	@$(call views_env,slow,func) VIEWS_GEOMETRY=1 VIEWS_WORK=$(VIEWS_CHECKS)/tests tclsh tests/test_check_views.tcl
 
-# tables of the integration notes, from the final layout, the hand-off views and the scan chains
+# tables of the integration notes, from the final layout, the hand-off views, the scan chains and
+# the spare check's cluster tables (make check-spares first)
 # The run is named with every figure; set it to the run whose layout and views are read.
 INTEGRATION_RUN ?= R7
 INTEGRATION_TABLES := doc/integration_tables.rst
 integration-tables:
 	python3 scripts/integration_tables.py --def $(VIEWS_DEF) \
 	    $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(HANDOFF)/hopacq_$(corner).lib) \
-	    $(SCAN_CHAINS_hopacq:%=--chains %) --run $(INTEGRATION_RUN) --target integration-tables \
+	    $(SCAN_CHAINS_hopacq:%=--chains %) \
+	    $(foreach level,hopacq_corr hopacq,--spares $(level)=$(LAYOUT_CHECKS)/spares_$(level).clusters) \
+	    --run $(INTEGRATION_RUN) --target integration-tables \
 	    --out $(INTEGRATION_TABLES)

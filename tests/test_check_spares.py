@@ -54,8 +54,8 @@ def test_good_layout_passes(tmp_path, level):
     assert verdicts == {item: "PASS" for item in ITEMS}, output
     rows = [line.split() for line in clusters.read_text().splitlines() if not line.startswith("#")]
     assert [row[0] for row in rows] == ["c00", "c01", "c02", "c03"]
-    assert all(row[3] == "18" for row in rows)
-    assert sum(int(row[4]) for row in rows) > 3000
+    assert all(row[3:5] == ["13", "5"] for row in rows)
+    assert sum(int(row[5]) for row in rows) == 3249
 
 
 @pytest.mark.parametrize("case, level, failing", [
@@ -93,3 +93,39 @@ def test_missing_input_fails(tmp_path):
     chains.write_text("0 0 spare\n")
     status, _, output, _ = check(tmp_path, database, chains)
     assert status != 0 and "cannot parse" in output, output
+
+
+TINY_DEF = """VERSION 5.8 ;
+DESIGN hopacq ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 400000 400000 ) ;
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 0 ) ( 100 200 )
+        + PLACED ( 200000 0 ) N ;
+END PINS
+END DESIGN
+"""
+
+
+def tables(tmp_path, clusters):
+    (tmp_path / "tiny.def").write_text(TINY_DEF)
+    out = tmp_path / "tables.rst"
+    out.unlink(missing_ok=True)
+    done = subprocess.run(["python3", str(ROOT / "scripts" / "integration_tables.py"), "--def", str(tmp_path / "tiny.def"),
+                           "--spares", f"hopacq_corr={clusters}", "--run", "T", "--target", "integration-tables",
+                           "--out", str(out)], capture_output=True, text=True)
+    return done.returncode, out.read_text() if out.exists() else done.stderr
+
+
+def test_cluster_table_reaches_integration_tables(tmp_path):
+    status, _, output, clusters = check(tmp_path, *build(tmp_path, "good"))
+    assert status == 0, output
+    status, text = tables(tmp_path, clusters)
+    assert status == 0, text
+    assert "``hopacq_corr`` holds 52 spare cells and 20 tie cells in 4 clusters" in text
+    assert re.search(r"^c03 +301\.2 +298\.1 +13 +5 ", text, re.M), text
+    clusters.write_text(clusters.read_text().replace(" 13 5 ", " 13 ", 1))
+    status, text = tables(tmp_path, clusters)
+    assert status != 0 and "cannot parse the cluster line" in text, text
