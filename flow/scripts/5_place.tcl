@@ -9,9 +9,12 @@ estimate_parasitics -placement
 repair_tie_fanout [join $tech_tie_low /]
 repair_tie_fanout [join $tech_tie_high /]
 
+buffer_ports
+
+# spares go in among legal cells, so that each cell is within reach where it will stand
+detailed_placement
 source flow/scripts/spares.tcl
 
-buffer_ports
 repair_design
 
 # A setup repair on ideal clocks replaces the slew-driven buffer chains of long nets, so the

@@ -120,6 +120,29 @@ foreach inst [$block getInsts] {
 if {[llength $logic] == 0} {
     error "spares: no placed logic"
 }
+set logic_on_sites [llength $logic]
+
+# Repair adds repeaters later along soft-blocked areas that already hold logic, such as the top's
+# configuration column, so the rows of such an area count as logic between its lowest and highest cell.
+set area_step 20.0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    lassign [rect_um $block [$blockage getBBox]] bx0 by0 bx1 by1
+    set inside [lmap cell $logic {
+        lassign $cell cx cy
+        expr {$cx >= $bx0 && $cx <= $bx1 && $cy >= $by0 && $cy <= $by1 ? $cy : [continue]}
+    }]
+    if {![llength $inside]} continue
+    set low [tcl::mathfunc::min {*}$inside]
+    set high [tcl::mathfunc::max {*}$inside]
+    for {set y $low} {$y <= $high + $area_step / 2} {set y [expr {$y + $area_step}]} {
+        for {set x [expr {$bx0 + $area_step / 2}]} {$x < $bx1} {set x [expr {$x + $area_step}]} {
+            if {[on_free_site $x [expr {min($y, $high)}]]} {
+                lappend logic [list $x [expr {min($y, $high)}]]
+            }
+        }
+    }
+}
 
 # Clusters stay out of the box around each group of macros in spare_keepouts, unless a cell there
 # has no other spot within reach.
@@ -173,31 +196,43 @@ set high_master [$db findMaster [lindex $tech_tie_high 0]]
 for {set index 0} {$index < $low_ties} {incr index} { lappend members [list $low_master tielo] }
 for {set index 0} {$index < $high_ties} {incr index} { lappend members [list $high_master tiehi] }
 
-set packed {{} {} {}}
-set widths {0 0 0}
-foreach member [lsort -decreasing -integer -command {apply {{a b} {
-        expr {[[lindex $a 0] getWidth] - [[lindex $b 0] getWidth]}}}} $members] {
-    set narrow [lindex [lsort -integer -indices $widths] 0]
-    lset packed $narrow [concat [lindex $packed $narrow] [list $member]]
-    lset widths $narrow [expr {[lindex $widths $narrow] + [[lindex $member 0] getWidth] / $site_width}]
+# cluster shapes: the mix packed into three rows, or into six for narrow areas
+proc pack {members row_count} {
+    global site_width
+    set packed [lrepeat $row_count {}]
+    set widths [lrepeat $row_count 0]
+    foreach member [lsort -decreasing -integer -command {apply {{a b} {
+            expr {[[lindex $a 0] getWidth] - [[lindex $b 0] getWidth]}}}} $members] {
+        set narrow [lindex [lsort -integer -indices $widths] 0]
+        lset packed $narrow [concat [lindex $packed $narrow] [list $member]]
+        lset widths $narrow [expr {[lindex $widths $narrow] + [[lindex $member 0] getWidth] / $site_width}]
+    }
+    list $packed [tcl::mathfunc::max {*}$widths]
 }
-set span [tcl::mathfunc::max {*}$widths]
+set shapes [list [pack $members 3] [pack $members 6]]
 
-# the three-row spot of a site map whose centre is nearest a point (um); returns the first site,
+# the spot of a site map for a shape whose centre is nearest a point (um); returns the first site,
 # the row and the distance, or {}
-proc nearest_spot {x y map} {
-    global dbu core_x0 core_y0 site_width row_height span
+proc nearest_spot {x y map shape} {
+    global dbu core_x0 core_y0 site_width row_height
     upvar #0 $map free
+    lassign $shape packed span
+    set row_count [llength $packed]
     set best {}
     set best_distance 1e12
     set target_x [expr {($x * $dbu - $core_x0) / $site_width - $span / 2.0}]
     foreach row_index [lsort -integer [dict keys $free]] {
-        set centre_y [expr {($core_y0 + ($row_index + 1.5) * $row_height) / double($dbu)}]
+        set centre_y [expr {($core_y0 + ($row_index + $row_count / 2.0) * $row_height) / double($dbu)}]
         set dy [expr {abs($centre_y - $y)}]
         if {$dy >= $best_distance} continue
-        if {![dict exists $free [expr {$row_index + 1}]] || ![dict exists $free [expr {$row_index + 2}]]} continue
-        set common [intersect_intervals [dict get $free $row_index] [dict get $free [expr {$row_index + 1}]]]
-        set common [intersect_intervals $common [dict get $free [expr {$row_index + 2}]]]
+        set common [dict get $free $row_index]
+        for {set offset 1} {$offset < $row_count && [llength $common]} {incr offset} {
+            if {![dict exists $free [expr {$row_index + $offset}]]} {
+                set common {}
+                break
+            }
+            set common [intersect_intervals $common [dict get $free [expr {$row_index + $offset}]]]
+        }
         foreach interval $common {
             lassign $interval a b
             if {$b - $a < $span} continue
@@ -216,11 +251,21 @@ proc nearest_spot {x y map} {
 # one cluster at the spot nearest a point; returns its centre in um
 set clusters {}
 proc add_cluster {x y {reach 1e12}} {
-    global block clusters packed free orients core_x0 core_y0 site_width row_height span tech_tie_low tech_tie_high \
-        high_pins spare_tie_fanout
-    set spot [nearest_spot $x $y open]
-    if {$spot eq "" || [lindex $spot 2] > $reach} {
-        set spot [nearest_spot $x $y free]
+    global block clusters free orients core_x0 core_y0 site_width row_height tech_tie_low tech_tie_high \
+        high_pins spare_tie_fanout shapes
+    # the open map before the whole, and three rows before six, while the spot is within reach
+    set spot {}
+    foreach map {open free} {
+        foreach shape $shapes {
+            set candidate [nearest_spot $x $y $map $shape]
+            if {$candidate eq ""} continue
+            if {$spot eq "" || [lindex $candidate 2] < [lindex $spot 2]} {
+                set spot $candidate
+                set packed [lindex $shape 0]
+            }
+            if {[lindex $spot 2] <= $reach} break
+        }
+        if {$spot ne "" && [lindex $spot 2] <= $reach} break
     }
     if {$spot eq ""} {
         error [format "spares: no room for a cluster near %.1f %.1f um" $x $y]
@@ -229,7 +274,8 @@ proc add_cluster {x y {reach 1e12}} {
     set prefix [format "spare_c%02d" [llength $clusters]]
     set counts {}
     set cells {}
-    foreach row $packed offset {0 1 2} {
+    set offset 0
+    foreach row $packed {
         set row_at [expr {$row_index + $offset}]
         set x [expr {$core_x0 + $start * $site_width}]
         set y [expr {$core_y0 + $row_at * $row_height}]
@@ -245,6 +291,7 @@ proc add_cluster {x y {reach 1e12}} {
             set x [expr {$x + [$master getWidth]}]
         }
         occupy [expr {$core_x0 + $start * $site_width}] $y $x [expr {$y + $row_height}]
+        incr offset
     }
 
     # tie-offs
@@ -347,10 +394,18 @@ global_connect
 set cluster_count [llength $clusters]
 set spare_count [expr {$cluster_count * [tcl::mathop::+ {*}[dict values $spare_cells]]}]
 set tie_count [expr {$cluster_count * ($low_ties + $high_ties)}]
-set share [expr {100.0 * $spare_count / $logic_count}]
+# share of the placed cells, ties and spares included, as the finished layout is counted
+set placed_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && [$master getType] eq "CORE"} {
+        incr placed_count
+    }
+}
+set share [expr {100.0 * $spare_count / $placed_count}]
 puts [format "spares: %d clusters (%d on the grid), %d cells and %d ties, %.2f %% of %d placed cells, farthest logic %.1f um, %d cells off free sites" \
-    $cluster_count $grid_clusters $spare_count $tie_count $share $logic_count [tcl::mathfunc::max {*}$nearest] \
-    [expr {$logic_count - [llength $logic]}]]
+    $cluster_count $grid_clusters $spare_count $tie_count $share $placed_count [tcl::mathfunc::max {*}$nearest] \
+    [expr {$logic_count - $logic_on_sites}]]
 set out [open $build_dir/reports/spares.txt w]
 puts $out "# cluster, centre x y um, cells"
 foreach cluster $clusters {
