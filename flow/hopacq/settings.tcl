@@ -82,6 +82,7 @@ set spare_cells {
 set spare_pitch 200.0
 set spare_keep_radius 100.0
 set spare_reach 140.0
+set spare_area_foot 200.0
 set spare_tie_fanout 8
 set spare_share {1.0 2.0}
 # The register channel between the reorder RAMs is 94% full after global placement. Five clusters

@@ -70,6 +70,7 @@ set spare_cells {
 set spare_pitch 200.0
 set spare_keep_radius 100.0
 set spare_reach 140.0
+set spare_area_foot 0.0
 set spare_tie_fanout 8
 set spare_share {1.0 2.0}
 set spare_keepouts {}

@@ -122,8 +122,10 @@ if {[llength $logic] == 0} {
 }
 set logic_on_sites [llength $logic]
 
-# Repair adds repeaters later along soft-blocked areas that already hold logic, such as the top's
-# configuration column, so the rows of such an area count as logic between its lowest and highest cell.
+# Repair places repeaters later in soft-blocked areas that hold logic: along the top's configuration
+# column, and in the feet of its channels under the configuration nets that run along the
+# partitions (up to 170 um high in R11's trials). The rows of such an area count as logic from its
+# foot to its highest cell, and at least spare_area_foot high.
 set area_step 20.0
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
@@ -133,12 +135,11 @@ foreach blockage [$block getBlockages] {
         expr {$cx >= $bx0 && $cx <= $bx1 && $cy >= $by0 && $cy <= $by1 ? $cy : [continue]}
     }]
     if {![llength $inside]} continue
-    set low [tcl::mathfunc::min {*}$inside]
-    set high [tcl::mathfunc::max {*}$inside]
-    for {set y $low} {$y <= $high + $area_step / 2} {set y [expr {$y + $area_step}]} {
+    set top [expr {min($by1, max([tcl::mathfunc::max {*}$inside], $by0 + $spare_area_foot))}]
+    for {set y [expr {$by0 + $area_step / 2}]} {$y < $top} {set y [expr {$y + $area_step}]} {
         for {set x [expr {$bx0 + $area_step / 2}]} {$x < $bx1} {set x [expr {$x + $area_step}]} {
-            if {[on_free_site $x [expr {min($y, $high)}]]} {
-                lappend logic [list $x [expr {min($y, $high)}]]
+            if {[on_free_site $x $y]} {
+                lappend logic [list $x $y]
             }
         }
     }
