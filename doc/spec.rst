@@ -501,16 +501,24 @@ Cell                Count  Use
 ``sg13g2_buf_4``      1
 ==================  =====  ==========================================
 
-That is 13 cells a cluster. The clusters are placed after global placement on
-a square grid of 200 um over the core, where placed logic lies within half a
-pitch of the grid point, and more clusters are added until every placed logic
-cell has a cluster centre within 120 um. The insertion leaves that margin to
-the 150 um that the finished layout must hold, for the cells that clock tree
-and repair add later. Both the band and the register channel between the
-reorder RAMs at the top, and the AXI4-Lite column with its repeaters, are
-logic areas in this sense. The count that results must lie between 1% and 2%
-of the level's placed cells. A cluster takes the free sites nearest its grid
-point, on at most three rows, and its cells are fixed there.
+That is 13 cells a cluster. The clusters are placed after placement has made
+every cell legal, on a square grid of 200 um over the core, where placed logic
+lies within 100 um of the grid point. More clusters are added until every
+logic cell has a cluster centre within 140 um, which leaves 10 um to the limit
+of the finished layout for the cells that clock tree and repair add later.
+Rows under soft blockages that hold logic at that point count as logic from
+their foot to their highest cell, and at the top at least 200 um up. These
+are the AXI4-Lite column, where the configuration nets and their repeaters
+run, and the feet of the channels between partitions, where repair places
+repeaters of the configuration nets that run along the partitions. The register
+channel between the reorder RAMs is full after placement, and five clusters
+there took the top's setup slack below zero in a trial, so clusters stay out
+of the box around the reorder pair. Its cells are within reach of clusters in
+the band above the upper RAM. The count that results must lie between 1% and
+2% of the level's placed standard cells, ties and spares included and fill and
+diodes left out. A cluster takes the free sites nearest its point on three
+rows, or on six where the area is narrower than a three-row cluster (a
+channel), and its cells are fixed there.
 
 Every spare input is tied to the kit's tie-low cell, except the flops'
 ``RESET_B``, which goes to the tie-high cell, so a spare flop has its clock
