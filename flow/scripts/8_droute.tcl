@@ -14,10 +14,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# The router follows the global routes saved after repair, which the flow timed. A fresh global
-# route here sent a net from the reorder channel 1.2 mm round the upper RAM, where the saved one
-# crossed it (trial T of R11).
 source flow/scripts/route_capacity.tcl
+global_route
 detailed_route -output_drc $build_dir/reports/8_droute_drc.rpt
 
 # The router's own cure leaves some long wires on TopMetal1 over their antenna ratio. Each round
