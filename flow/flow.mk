@@ -277,8 +277,10 @@ handoff: views-hopacq_corr views-hopacq
 .PHONY: views handoff $(LEVELS:%=views-%)
 
 # picture of the whole block from the merged GDS, for the README
+# with the top's spare clusters marked in red
 doc/img/hopacq_gds.png: $(BUILD_DIR)/hopacq/9_finish.gds flow/scripts/gds_picture.py
 	klayout -zz -r flow/scripts/gds_picture.py -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd clusters=$(BUILD_DIR)/hopacq/reports/spares.txt -rd mark_size=36 \
 	    -rd out_file=$@ -rd width=640 -rd height=400
 
 picture: doc/img/hopacq_gds.png
