@@ -211,8 +211,11 @@ Floorplan
 ``flow/scripts/2_floorplan.tcl`` reads the LEF files and the netlist and links
 the design. The level's ``floorplan.tcl`` sets the die and core, and rows of
 ``CoreSite`` fill the core. Routing tracks on Metal1 to Metal5 are made on the
-cells' grid (0.48 um in x, 0.42 um in y), and TopMetal1 and TopMetal2 take the
-pitch and offset of the technology LEF. The level's ``macros.tcl`` places the
+cells' grid (0.48 um in x, 0.42 um in y). TopMetal1's tracks are 3.28 um
+apart, the kit's own pitch for its 1.64 um width and spacing, because on the
+platform's 2.28 um a wire blocks the next track and global routing counted
+two tracks for each wire (trial J of R10). TopMetal2 takes the pitch and
+offset of the technology LEF. The level's ``macros.tcl`` places the
 SRAMs (and at the top the four partitions), each with a halo, which is a hard
 blockage with the rows under it cut to whole sites. The top's ``blockages.tcl``
 adds the fuse-bank keep-out and the soft blockages of the channels between the
@@ -241,8 +244,13 @@ Global and detailed placement
 
 ``4_gplace.tcl`` runs timing-driven global placement at the level's
 ``place_density``. ``5_place.tcl`` gives every tie-cell load its own tie cell,
-buffers the ports, repairs slew, capacitance and fanout and then setup on ideal
-clocks, and legalizes. ``5_place_setup.rpt`` and ``5_place_depth.rpt`` (a
+buffers the ports and legalizes. ``spares.tcl`` then inserts the spare
+clusters that the specification describes (Spare cells), with the mix, grid
+pitch, reach and keep-out boxes of the level's ``settings.tcl``. Each cluster
+is fixed on free sites and marked dont_touch with its tie cells and nets, so
+no later repair or legalization moves, sizes or removes it, and
+``reports/spares.txt`` lists the clusters. The stage then repairs slew,
+capacitance and fanout and then setup on ideal clocks, and legalizes. ``5_place_setup.rpt`` and ``5_place_depth.rpt`` (a
 histogram of logic depth without buffers and inverters) show the paths that the
 RTL has to mend. ``make place`` also draws ``reports/5_place.png``.
 
@@ -252,7 +260,7 @@ Scan stitching
 ``5s_scan.tcl`` groups the scan flops by the clock port behind them, cuts each
 clock's flops into strips of equal count along x and walks each strip in an even
 number of columns, so both ends of a chain lie at the south edge where the scan
-ports are. The order is then cut into ``scan_chains`` chains of equal length. A
+ports are. Spare flops are left out. The order is then cut into ``scan_chains`` chains of equal length. A
 synchronizer's first stage never drives a scan output, a long hop gets a buffer
 beside its driver, and a lockup latch (``scan_lockup_cell``) goes where a chain
 passes from one clock to another. The tie-off logic that fed the scan outputs is
@@ -431,6 +439,16 @@ The values that the stage scripts read are:
      - ``u_rst*.stage[0]``
      - ``u_rst*.stage[0]``
      - first stages of the reset synchronizers, kept off chain ends
+   * - placement
+     - ``spare_pitch``, ``spare_keep_radius``, ``spare_reach``
+     - 200, 100, 140 um
+     - 200, 100, 140 um
+     - spare grid, grid points kept near logic, reach of a cluster
+   * - placement
+     - ``spare_area_foot``, ``spare_keepouts``
+     - 0 um, none
+     - 200 um, the reorder RAM pair
+     - soft-blocked rows counted as logic, boxes kept clear of clusters
    * - clock tree
      - ``cts_cluster_size``, ``cts_max_skew``, ``sram_clock_levels``
      - 8, 0.15 ns, 3
@@ -449,7 +467,7 @@ The values that the stage scripts read are:
    * - global route to ECO
      - ``route_adjustments``
      - Metal2 0.5, Metal3 0.4, Metal4 and Metal5 0.15
-     - as the partition, TopMetal1 0.15
+     - as the partition, TopMetal1 0
      - capacity taken off each layer
    * - global route to ECO
      - ``antenna_diode``, ``antenna_margin``, ``antenna_blocks``
@@ -482,7 +500,10 @@ checks, and ``LEVEL.shift.sdc`` by sign-off's shift mode and the flat timing
 check. The top's functional and shift SDC are also hand-off views. The flow SDC
 has the functional periods and port budgets, which are the tightest, leaves
 ``scan_en`` free so that the shift paths are timed and the enable gets a buffer
-tree, and holds ``scan_mode`` at 0. The port budgets count from the mean clock
+tree, and holds ``scan_mode`` at 0. The top's flow SDC also limits slew to
+1.2 ns, below the kit's 2.5 ns, so that repair keeps weak gates off long band
+wires, whose delay would otherwise follow the spread of their wire
+capacitance between global routes and extraction. The port budgets count from the mean clock
 arrival at the registers through the sign-off command's SDC procedure, so every
 session that reads an SDC must reach ``/opt/signoff``.
 
@@ -684,7 +705,8 @@ times with and routes on the tracks and via rules of the technology that
 sign-off reads. The differences above are the ones that would move the layout
 otherwise. The kit's Liberty is a later revision with other pin capacitance and
 reset-flop constraints, and the kit's technology LEF gives TopMetal1, on which
-the top routes signals, about 30% fewer tracks.
+the top routes signals, about 30% fewer tracks. Since R11 the layout lays
+TopMetal1's tracks at the kit's pitch, so that difference is gone.
 
 ``make kit-views-trial`` shows how far. It builds both levels once more in
 ``BUILD_DIR/kit_trial_KIT_TRIAL`` from the netlists in ``build/``, on a copy of
