@@ -134,9 +134,12 @@ foreach line [split $text \n] {
     set loads -1
     if {[llength $object]} {
         set net [get_nets -quiet -of_objects $object]
+        set members 0
         if {[llength $net]} {
-            set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+            set members [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
         }
+        # an open output, such as a spare cell's, is on no net with members
+        set loads [expr {$members ? $members - 1 : 0}]
     }
     puts $unannotated "$name\t$loads"
     if {$loads != 0} {
