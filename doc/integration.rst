@@ -156,6 +156,35 @@ R7; the top of R10 holds 845 diodes, those of antenna repair included), and both
 its own input ports, so the chip's side of each input net must meet the ratio
 on its own.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for fixes that change metal and via
+layers alone, so every partition instance carries its own. The mix, grid and
+tie-offs are given in the specification (Spare cells). In R11 the partition
+holds 33 clusters (429 spare cells, 1.52% of its placed cells) and the top 69
+(897, 1.80%), and no logic cell of either level is more than 140.1 um from a
+cluster centre. The clusters are tabled under Spare cells below.
+``make check-spares`` checks each level's finished layout for the mix and
+count, the tie-offs, open outputs, scan exclusion and that distance.
+
+A metal-only change keeps every layer up to and including Cont (active,
+poly, implants, contacts) and redraws Metal1 to TopMetal1 with the vias
+between them. TopMetal2 carries only power and does not change. To use a
+spare, the branch of its tie net into the input that is needed is cut and
+the new signal is routed to that pin; the tie cell keeps its other inputs,
+and inputs that stay unused remain tied. A spare output is open, so its new
+net is routed from the pin.
+
+A spare flop enters a function as follows. Its ``CLK`` branch is cut from the
+tie-low net and joined to a leaf net of the clock tree near the cluster that
+drives fewer than eight sinks, so that the fanout limit of the constraints
+still holds. Its ``RESET_B`` branch is cut from the tie-high net and joined to
+the domain's synchronized reset net, where the new register needs a reset.
+``SCE`` and ``SCD`` stay tied low, so the spare flop is not in a scan chain
+and is not tested by scan. After any such change the level is extracted and
+timed again and signed off like the original layout.
+
 Generated tables
 ----------------
 

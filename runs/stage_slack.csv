@@ -37,3 +37,13 @@ R10,hopacq,54bdfa6,6_cts,0.602,0.32499
 R10,hopacq,54bdfa6,7_groute,0.291,0.32499
 R10,hopacq,54bdfa6,8_droute,0.426,0.32499
 R10,hopacq,54bdfa6,8_eco,0.492,0.32499
+R11,hopacq_corr,1dd35ec,5_place,0.094,0.29977
+R11,hopacq_corr,1dd35ec,6_cts,0.384,0.29977
+R11,hopacq_corr,1dd35ec,7_groute,0.349,0.29977
+R11,hopacq_corr,1dd35ec,8_droute,0.400,0.29977
+R11,hopacq_corr,1dd35ec,8_eco,0.400,0.29977
+R11,hopacq,1dd35ec,5_place,0.264,0.35196
+R11,hopacq,1dd35ec,6_cts,0.407,0.35196
+R11,hopacq,1dd35ec,7_groute,0.269,0.35196
+R11,hopacq,1dd35ec,8_droute,0.344,0.35196
+R11,hopacq,1dd35ec,8_eco,0.344,0.35196
