@@ -49,8 +49,7 @@ them with the final DEF: ports and directions in both views, the outline, every
 LEF pin shape against the layout's pin shape, the obstructions over every layer
 that the layout uses, the keep-out, the clock pins and a timing arc at every
 constrained port. ``make test-check-views`` shows it failing on spoiled views.
-On the views of R8, written again after the abstract was cut back around the
-keep-out, every item passes. The check also reports two points that are not failures. The four inputs
+On the views of R11 every item passes. The check also reports two points that are not failures. The four inputs
 ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` drive nothing, so the model has
 no arc at them. ``scan_out[7]`` is launched by ``clk_ctrl`` in the model while
 the SDC budgets it against ``clk_core``, because chain 7 of the top ends in the
@@ -129,8 +128,8 @@ and clocks, resets and scan are on the south edge. The block routes signals up
 to TopMetal1. TopMetal2 carries chip power across the whole block, and the
 chip's power straps join the block's TopMetal2 straps. The static IR drop limit
 of 3% per rail is shared out as 1.5% for the top and 1.5% for each partition.
-In R10 the top and partition drops added come to 0.151% on VDD and 0.237% on
-VSS (top 0.084% and 0.172%, partition 0.067% and 0.065%).
+In R11 the top and partition drops added come to 0.139% on VDD and 0.230% on
+VSS (top 0.072% and 0.169%, partition 0.067% and 0.061%).
 
 Power
 ~~~~~
@@ -152,7 +151,7 @@ The LEF states the gate area, diffusion area and partial metal area of each pin,
 so the chip's router checks the chip-side wire into every input against them
 and repairs it on its side. Inside the block, every input of a partition or an
 SRAM not driven by a tie cell has a diode beside its pin (821 at the top in
-R7; the top of R10 holds 845 diodes, those of antenna repair included), and both levels pass sign-off's antenna check. The block puts no diode at
+R7; the top of R11 holds 847 diodes, those of antenna repair included), and both levels pass sign-off's antenna check. The block puts no diode at
 its own input ports, so the chip's side of each input net must meet the ratio
 on its own.
 
@@ -215,7 +214,7 @@ non-negative sign-off slack in every recorded run. A stage whose slack was
 below sign-off in every run gets a negative margin, and the record then gives
 the recovery to sign-off that every run showed.
 
-A signed-off run is added to the history by ``make stage-history RUN=R10``.
+A signed-off run is added to the history by ``make stage-history RUN=R11``.
 ``make stage-margins`` derives the margins and writes the stage margin record
 that follows these notes, with the runs that each margin comes from. It fails
 when a stage of the current build misses its margin at either level, when a
