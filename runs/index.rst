@@ -273,6 +273,39 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 409,300 and 782,498
      - :doc:`release_1_1`
+   * - R11 P to T
+     - hopacq
+     - working trees of 54bdfa6 and of the spare step
+     - detailed route, eco, sign-off slack only
+     - -1.255 to +0.572 (flow), -0.120 to +0.569 (sign-off)
+     - -
+     - -
+     - 15 to 79 gcell edges over the adjusted capacity, 3 short of tracks in P250
+     - 0
+     - -
+     - :doc:`r11_spares`
+   * - R11
+     - hopacq_corr
+     - 1dd35ec (record 9035360)
+     - detailed route, eco, GDS, full sign-off, recorded
+     - +0.400 (flow), +0.300 (sign-off)
+     - 0.00
+     - +0.078 (sign-off)
+     - 0 gcell edges short of tracks
+     - 0
+     - 421,260
+     - :doc:`r11_spares`
+   * - R11
+     - hopacq
+     - 1dd35ec (record 9035360)
+     - detailed route, eco, GDS, full sign-off, recorded
+     - +0.344 (flow), +0.352 (sign-off)
+     - 0.00
+     - +0.064 (sign-off)
+     - 15 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 820,717
+     - :doc:`r11_spares`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
