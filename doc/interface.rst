@@ -102,7 +102,7 @@ Address            Name             Access  Side  Reset        Function
 0x0014             ``ACCEPT_THR``   RW      ctrl  0x3FFFFFF    bits 25:0
 0x0018             ``REJECT_THR``   RW      ctrl  0            bits 25:0
 0x0020             ``FE_DROPS``     R       core  0            front-end strobes dropped
-0x0024             ``RT_DROPS``     R       core  0            commands dropped at a full queue
+0x0024             ``RT_DROPS``     R       core  0            queued commands evicted by a command at a full queue
 0x0028             ``DWELLS``       R       core  0            dwell ends issued
 0x002C             ``RETUNES``      R       core  0            commands made, dropped ones included
 0x0030             ``FRAMES``       R       core  0            frames dealt to the partitions
@@ -245,7 +245,11 @@ partition configuration write during traffic              held in the shadow reg
                                                           partitions at the next ``dwell_end``
 partition configuration write while the channelizer is    applied at once
 stopped
-command while the retune queue is full                    dropped and counted in ``RT_DROPS``
+command while the retune queue is full and no entry       the oldest queued command is dropped and counted in
+leaves                                                    ``RT_DROPS``, and the new command is queued. The word
+                                                          on ``rt_data`` is kept.
+command while the retune queue is full, in a cycle in     the head moves to the output register and the new
+which the head leaves (``rt_ready`` high)                 command takes its entry, so nothing is dropped
 ``HOLD`` set                                              the next dwell end and all later ones skip their sweep
 ``HOLD`` cleared after skipped sweeps                     the next dwell end runs a clear sweep (scores to zero,
                                                           followed list emptied, no command)

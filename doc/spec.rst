@@ -321,12 +321,25 @@ Retune link (``rt_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commands enter a four-entry queue behind the output register, so up to five
-commands are held while the link is not ready. A command that finds the four
-queue entries full is dropped and counted (``RT_DROPS``), even if one leaves in
-the same cycle. A command into an empty queue is not passed straight to the
-output register, so it reaches ``rt_valid`` two cycles after it is made. The head of the queue is shown on
-``rt_valid`` and ``rt_data`` from registers at the pins, and ``rt_ready``
-drives the pop and the output register's load directly.
+commands are held while the link is not ready. A command into an empty queue is
+not passed straight to the output register, so it reaches ``rt_valid`` two
+cycles after it is made. The head of the queue is shown on ``rt_valid`` and
+``rt_data`` from registers at the pins. ``rt_ready`` drives the pop and the
+output register's load directly, and a full queue does not change that path.
+
+Every command is written into the queue. A command that finds the four queue
+entries full in a cycle in which no entry leaves evicts the oldest queued
+command (the head of the queue), and the eviction is counted in ``RT_DROPS``.
+The word in the output register is never evicted, so ``rt_data`` stays
+unchanged while ``rt_valid`` is high and ``rt_ready`` is low. If the head
+leaves for the output register in the same cycle (``rt_ready`` high or the
+output register empty), the command takes the freed entry, and nothing is
+dropped or counted.
+
+The oldest command is dropped rather than the new one because each command
+names the next hop of the dwell that made it. While ``rt_ready`` is held low,
+the commands held longest name hops that have already passed, and the newest
+command is the only one that still names a current hop.
 
 Dwell schedule, hold and enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

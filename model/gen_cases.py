@@ -467,6 +467,32 @@ def magnitude_order(num_bins):
 CASES = [workload, saturation, config_traffic, hold_release, multi_node, rank_order, magnitude_order]
 
 
+# held retune links of the bench
+
+def ready_then_held(count):
+    return [model.LINK_READY] + [model.LINK_HELD] * (count - 1)
+
+
+def held_with_pulse(count):
+    # the one ready cycle falls as the first command that finds the queue full is made
+    pulse = 1 + model.RETUNE_QUEUE_DEPTH
+    if count < pulse + 1:
+        raise RuntimeError(f"{count} commands cannot fill the retune queue")
+    schedule = [model.LINK_HELD] * count
+    schedule[pulse] = model.LINK_PULSE
+    return schedule
+
+
+# fe_spacing holds the link after the first command of saturation, and multi_node holds it
+# over all of rank_order
+HELD_LINKS = {"saturation": ready_then_held, "rank_order": held_with_pulse}
+
+
+def link_expectation(case):
+    words = [word for _, word in case.result.commands]
+    return model.run_link(words, HELD_LINKS[case.name](len(words)))
+
+
 # case files
 
 def write_lines(path, values, digits):
@@ -486,6 +512,10 @@ def write_case(case, directory):
     write_lines(directory / "retunes.hex", [dwell << 32 | word for dwell, word in result.commands], 12)
     write_lines(directory / "scores.hex", result.family_words(), 8)
     write_lines(directory / "partition.hex", result.partition, 8)
+    if case.name in HELD_LINKS:
+        left, drops = link_expectation(case)
+        lines = [len(left) << 32 | drops] + [index << 32 | word for index, word in left]
+        write_lines(directory / "link.hex", lines, 12)
 
 
 def write_trace(case, directory):
@@ -515,6 +545,11 @@ def summary(case):
             f"commands {len(result.commands)} [{commands}]  nonzero scores {nonzero}")
 
 
+def link_summary(case):
+    left, drops = link_expectation(case)
+    return f"{'':15s} held link passes commands {' '.join(str(index) for index, _ in left)}, RT_DROPS {drops}"
+
+
 def check(case):
     result = case.result
     if not result.held:
@@ -523,6 +558,8 @@ def check(case):
         raise RuntimeError(f"{case.name}: no command and every score is zero")
     if result.rt_drops:
         raise RuntimeError(f"{case.name}: commands dropped")
+    if case.name in HELD_LINKS and not link_expectation(case)[1]:
+        raise RuntimeError(f"{case.name}: the held link drops no command")
 
 
 def main():
@@ -546,6 +583,8 @@ def main():
         if args.trace:
             write_trace(case, args.trace / case.name)
         print(summary(case))
+        if case.name in HELD_LINKS:
+            print(link_summary(case))
     print(f"generated in {time.monotonic() - start:.1f} s")
 
 

@@ -279,6 +279,73 @@ def command_word(family, hop, channels, score):
     return (family << 30) | (next_hop << 22) | (channel << 16) | ((score >> 10) & 0xFFFF)
 
 
+# retune link
+
+# rt_ready from the cycle in which a command is made up to the next command: high
+# throughout, low throughout, high in that cycle only, or low in that cycle only
+LINK_READY = "ready"
+LINK_HELD = "held"
+LINK_PULSE = "pulse"
+LINK_RELEASED = "released"
+
+# commands are at least one dwell apart, and the shortest dwell (one frame) is far
+# longer than the six cycles in which a held link drains
+LINK_GAP = 8 * FRAME_LEN
+
+
+class RetuneLink:
+    def __init__(self, depth=RETUNE_QUEUE_DEPTH):
+        self.depth = depth
+        self.queue = []
+        self.shown = None
+        self.drops = 0
+
+    @property
+    def idle(self):
+        return self.shown is None and not self.queue
+
+    def cycle(self, command=None, ready=True):
+        """One clock edge, giving the command taken from the output register or None."""
+        taken = self.shown if ready else None
+        load = self.shown is None or ready
+        pop = load and bool(self.queue)
+        evict = command is not None and len(self.queue) == self.depth and not pop
+
+        if load:
+            self.shown = self.queue.pop(0) if pop else None
+        if evict:
+            self.queue.pop(0)
+            self.drops += 1
+        if command is not None:
+            self.queue.append(command)
+        return taken
+
+
+def run_link(words, schedule, gap=LINK_GAP):
+    """Commands (index, word) in the order they leave, and RT_DROPS. The link is
+    released after the last command."""
+    if len(schedule) != len(words):
+        raise ValueError(f"{len(schedule)} schedule entries for {len(words)} commands")
+    link = RetuneLink()
+    left = []
+
+    def step(command, ready):
+        taken = link.cycle(command, ready)
+        if taken is not None:
+            left.append(taken)
+
+    for index, (word, mode) in enumerate(zip(words, schedule)):
+        if mode not in (LINK_READY, LINK_HELD, LINK_PULSE, LINK_RELEASED):
+            raise ValueError(f"unknown link schedule {mode!r}")
+        step((index, word), mode in (LINK_READY, LINK_PULSE))
+        for _ in range(gap - 1):
+            step(None, mode in (LINK_READY, LINK_RELEASED))
+
+    while not link.idle:
+        step(None, True)
+    return left, link.drops
+
+
 @dataclass
 class DwellRecord:
     dwell: int
@@ -404,12 +471,12 @@ class Receiver:
         self.followed = [None] * TRACK_DEPTH
 
     def push_command(self, word):
-        # the link is always ready in the model cases, so the queue drains between dwells
+        # the link is always ready in the model cases, so the queue drains between dwells,
+        # and run_link gives what a held link passes
         if len(self.retune_queue) >= RETUNE_QUEUE_DEPTH:
+            self.retune_queue.pop(0)
             self.rt_drops += 1
-            return False
         self.retune_queue.append(word)
-        return True
 
     def dwell_end(self, dwell, metrics, end_sample):
         self.apply_config()
@@ -426,8 +493,8 @@ class Receiver:
         else:
             record.sweep = "normal"
             record.updated, record.ranked, record.command = self.sweep(metrics)
-            if record.command is not None and not self.push_command(record.command):
-                record.command = None
+            if record.command is not None:
+                self.push_command(record.command)
         record.followed = [entry for entry in self.followed if entry is not None]
         self.retune_queue.clear()
         return record

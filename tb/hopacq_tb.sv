@@ -14,6 +14,9 @@ module hopacq_tb;
   // cycles from the fe_valid strobe of sample B_d to the last report of dwell d
   // at a partition port, as given in the receiver specification, section Retune latency
   localparam int REPORT_DELAY = 160;
+  // and from that report to the cycle in which the command is made, two cycles
+  // before rt_valid when the link is idle and ready, from the same section
+  localparam int COMMAND_DELAY = 262;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -234,6 +237,13 @@ module hopacq_tb;
   // the command shown on the link sits in the output register, in front of the four queue entries
   localparam int RT_QUEUE_DEPTH = 4;
   int delivered_retunes = 0;
+  int expected_rt_drops = 0;
+
+  // words expected from a held link, after a line with their count and RT_DROPS
+  logic [47:0] link_words [0:MAX_RETUNES];
+  bit link_held = 1'b0;
+  int rt_pulse_cycle = NEVER;
+  int rt_pulse_command = -1;
 
   function automatic bit file_exists(string path);
     int fd;
@@ -310,9 +320,35 @@ module hopacq_tb;
     if (n_scores > 0) $readmemh({dir, "scores.hex"}, scores);
     if (n_partition > 0) $readmemh({dir, "partition.hex"}, partition_expected);
     delivered_retunes = n_retunes;
+    expected_rt_drops = 0;
+    link_held = 1'b0;
+    rt_pulse_cycle = NEVER;
+    rt_pulse_command = -1;
     watchdog_limit = core_cycle + 300000 + 16 * n_samples + 80 * n_setup + 40 * n_events;
     note($sformatf("case %s: %0d samples, %0d setup writes, %0d events, %0d retune commands, DWELL_LEN %0d",
                    name, n_samples, n_setup, n_events, n_retunes, dwell_len));
+  endtask
+
+  task automatic load_link();
+    string path;
+    path = {"tests/cases/", case_name, "/link.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s has no held-link file (%s)", case_name, path));
+      return;
+    end
+    $readmemh(path, link_words);
+    delivered_retunes = int'(link_words[0][47:32]);
+    expected_rt_drops = int'(link_words[0][31:0]);
+    if (delivered_retunes + expected_rt_drops != n_retunes) begin
+      fail($sformatf("%s gives %0d words and %0d drops for %0d commands",
+                     path, delivered_retunes, expected_rt_drops, n_retunes));
+      return;
+    end
+    if (!read_case_file(path, delivered_retunes + 1))
+      return;
+    link_held = 1'b1;
+    note($sformatf("held link: %0d of %0d commands expected to leave, RT_DROPS %0d",
+                   delivered_retunes, n_retunes, expected_rt_drops));
   endtask
 
   function automatic logic [31:0] setup_value(logic [15:0] addr, logic [31:0] fallback);
@@ -410,7 +446,7 @@ module hopacq_tb;
       s_axi_bready <= random_below(100) < 50 && rst_ctrl_n;
       s_axi_rready <= random_below(100) < 50 && rst_ctrl_n;
     end else begin
-      rt_ready <= rt_ready_level;
+      rt_ready <= rt_ready_level || core_cycle == rt_pulse_cycle;
       s_axi_bready <= rst_ctrl_n;
       s_axi_rready <= rst_ctrl_n;
     end
@@ -903,6 +939,7 @@ module hopacq_tb;
 
   function automatic void retune_taken(logic [31:0] data, bit issued_ready);
     logic [31:0] expected;
+    int command;
     int dwell;
     int boundary;
     int latency;
@@ -915,14 +952,18 @@ module hopacq_tb;
       rt_count++;
       return;
     end
-    if (rt_count >= n_retunes) begin
-      fail($sformatf("unexpected retune command %08x, only %0d expected", data, n_retunes));
+    if (rt_count >= delivered_retunes) begin
+      fail($sformatf("unexpected retune command %08x, only %0d expected", data, delivered_retunes));
       rt_count++;
       return;
     end
-    expected = retunes[rt_count][31:0];
-    dwell = int'(retunes[rt_count][47:32]);
-    if (data !== expected) begin
+    command = link_held ? int'(link_words[rt_count + 1][47:32]) : rt_count;
+    expected = link_held ? link_words[rt_count + 1][31:0] : retunes[rt_count][31:0];
+    dwell = int'(retunes[command][47:32]);
+    if (data !== expected && link_held) begin
+      fail($sformatf("held link word %0d is %08x, expected %08x (command %0d of dwell %0d)",
+                     rt_count, data, expected, command, dwell));
+    end else if (data !== expected) begin
       fail($sformatf("retune command %0d is %08x, expected %08x (dwell %0d)", rt_count, data, expected, dwell));
     end else begin
       boundary = 64 * ((dwell + 1) * dwell_len + 2);
@@ -931,10 +972,13 @@ module hopacq_tb;
         latency_count++;
         if (latency > latency_max)
           latency_max = latency;
-        note($sformatf("retune %0d dwell %0d %08x latency %0d", rt_count, dwell, data, latency));
+        note($sformatf("retune %0d dwell %0d %08x latency %0d", command, dwell, data, latency));
       end else begin
-        note($sformatf("retune %0d dwell %0d %08x", rt_count, dwell, data));
+        note($sformatf("retune %0d dwell %0d %08x", command, dwell, data));
       end
+      if (command == rt_pulse_command)
+        note($sformatf("same-cycle case seen: command %0d, made with the queue full in the rt_ready pulse of cycle %0d, kept and sent as word %0d",
+                       command, rt_pulse_cycle, rt_count));
     end
     rt_count++;
   endfunction
@@ -963,6 +1007,9 @@ module hopacq_tb;
           assert (rt_valid === 1'b1 && rt_data === rt_prev_data)
           else fail($sformatf("rt_valid dropped or rt_data changed (%08x to %08x) before rt_ready", rt_prev_data, rt_data));
       end
+      if (core_cycle == rt_pulse_cycle && (rt_valid && rt_ready) !== 1'b1)
+        fail($sformatf("rt_ready pulse took no word (rt_valid %b, rt_ready %b), expected the word shown on the held link to leave",
+                       rt_valid, rt_ready));
       if ((rt_valid && rt_ready) === 1'b1)
         retune_taken(rt_data, issued_ready);
     end
@@ -1016,6 +1063,29 @@ module hopacq_tb;
     while (rt_count < 1 && samples_sent < n_samples)
       @(negedge clk_core);
     rt_ready_level = 1'b0;
+  endtask
+
+  // rt_ready high for exactly the cycle in which the first command that finds the
+  // queue full is made, which is known only from the sample that ends its dwell
+  task automatic pulse_on_full_queue();
+    int dwell;
+    int boundary;
+    rt_pulse_command = RT_QUEUE_DEPTH + 1;
+    if (rt_pulse_command >= n_retunes) begin
+      fail($sformatf("case %s has %0d commands, at least %0d needed to fill the retune queue",
+                     case_name, n_retunes, rt_pulse_command + 1));
+      return;
+    end
+    dwell = int'(retunes[rt_pulse_command][47:32]);
+    boundary = 64 * ((dwell + 1) * dwell_len + 2);
+    if (boundary >= n_samples) begin
+      fail($sformatf("dwell %0d of command %0d ends after the last sample", dwell, rt_pulse_command));
+      return;
+    end
+    wait_sample(boundary);
+    rt_pulse_cycle = sample_cycle[boundary] + REPORT_DELAY + COMMAND_DELAY;
+    note($sformatf("rt_ready pulse set for cycle %0d, in which command %0d of dwell %0d is made with the queue full",
+                   rt_pulse_cycle, rt_pulse_command, dwell));
   endtask
 
   task automatic final_checks(int expected_fe_drops);
@@ -1084,7 +1154,7 @@ module hopacq_tb;
       check_counter(REG_FE_DROPS, expected_fe_drops, "FE_DROPS");
     end
     check_counter(REG_RETUNES, n_retunes, "RETUNES");
-    check_counter(REG_RT_DROPS, n_retunes - delivered_retunes, "RT_DROPS");
+    check_counter(REG_RT_DROPS, expected_rt_drops, "RT_DROPS");
     read_expect(REG_STATUS, 32'h1, 32'h19, OKAY, "STATUS after the run");
   endtask
 
@@ -1165,7 +1235,8 @@ module hopacq_tb;
   endtask
 
   // two nodes accepted in one dwell, then eight preloaded hypotheses commanded in
-  // rank order after a core reset, which leaves the engine as after power-up
+  // rank order after a core reset, which leaves the engine as after power-up, and
+  // the same eight again behind a held link
   task automatic test_multi_node();
     setup_case(case_name);
     run_traffic();
@@ -1179,6 +1250,29 @@ module hopacq_tb;
     run_traffic();
     final_checks(0);
     report_latency();
+
+    // the pulse below is placed from the latency in the specification, so it must
+    // be the one just measured, or it would miss the cycle of the command
+    if (latency_count == 0 || latency_max != COMMAND_DELAY + 2)
+      fail($sformatf("retune latency %0d cycles over %0d commands, the rt_ready pulse is placed for %0d",
+                     latency_max, latency_count, COMMAND_DELAY + 2));
+
+    // the second part has read back every score, and the link changes none
+    phase = "core reset before the held link";
+    pulse_core_reset(CORE_RESET_CYCLES);
+    rt_count = 0;
+    samples_sent = 0;
+    score_stride = 16;
+    rt_ready_level = 1'b0;
+    setup_case("rank_order");
+    load_link();
+    phase = "traffic with the link held";
+    fork
+      drive_samples();
+      drive_events();
+      pulse_on_full_queue();
+    join
+    final_checks(0);
   endtask
 
   task automatic test_ready_toggle();
@@ -1218,9 +1312,7 @@ module hopacq_tb;
     extra_strobe_rate = 8;
     late_strobe_rate = 16;
     score_stride = 4;
-    if (n_retunes < 3 + RT_QUEUE_DEPTH)
-      fail("case has too few commands to fill the retune queue");
-    delivered_retunes = 2 + RT_QUEUE_DEPTH;
+    load_link();
     phase = "traffic";
     fork
       drive_samples();

@@ -300,6 +300,103 @@ def test_read_num_bins(tmp_path):
         model.read_num_bins(package)
 
 
+# retune link
+
+WORDS = [0x1000 + i for i in range(8)]
+
+
+def left_indices(schedule, words=WORDS):
+    left, drops = model.run_link(words[:len(schedule)], schedule)
+    return [index for index, _ in left], drops
+
+
+def full_link():
+    link = model.RetuneLink()
+    for word in range(5):
+        link.cycle(word, ready=False)
+    assert link.shown == 0 and link.queue == [1, 2, 3, 4]
+    return link
+
+
+def test_link_ready_passes_every_command():
+    assert left_indices([model.LINK_READY] * 8) == (list(range(8)), 0)
+
+
+def test_link_command_reaches_output_register_after_two_edges():
+    link = model.RetuneLink()
+    assert link.cycle(7, ready=True) is None
+    assert link.cycle(None, ready=True) is None
+    assert link.shown == 7
+    assert link.cycle(None, ready=True) == 7
+    assert link.idle
+
+
+def test_link_holds_five_commands():
+    assert left_indices([model.LINK_HELD] * 5) == ([0, 1, 2, 3, 4], 0)
+
+
+def test_link_full_queue_without_pop_evicts_head():
+    link = full_link()
+    assert link.cycle(5, ready=False) is None
+    assert link.shown == 0
+    assert link.queue == [2, 3, 4, 5]
+    assert link.drops == 1
+    assert left_indices([model.LINK_HELD] * 7) == ([0, 3, 4, 5, 6], 2)
+
+
+def test_link_full_queue_with_pop_in_same_cycle():
+    link = full_link()
+    assert link.cycle(5, ready=True) == 0
+    assert link.shown == 1
+    assert link.queue == [2, 3, 4, 5]
+    assert link.drops == 0
+
+
+def test_link_shown_word_stays_while_held():
+    link = full_link()
+    for word in range(5, 20):
+        link.cycle(word, ready=False)
+        assert link.shown == 0
+    assert link.queue == [16, 17, 18, 19]
+    assert link.drops == 15
+
+
+def test_link_pulse_as_full_queue_takes_command():
+    schedule = [model.LINK_HELD] * 5 + [model.LINK_PULSE]
+    assert left_indices(schedule) == ([0, 1, 2, 3, 4, 5], 0)
+    schedule += [model.LINK_HELD] * 2
+    assert left_indices(schedule) == ([0, 1, 4, 5, 6, 7], 2)
+
+
+def test_link_pulse_one_cycle_late_evicts_first():
+    link = full_link()
+    link.cycle(5, ready=False)
+    assert link.cycle(None, ready=True) == 0
+    assert link.shown == 2
+    assert link.drops == 1
+
+
+def test_link_released_after_command():
+    schedule = [model.LINK_HELD] * 5 + [model.LINK_RELEASED] + [model.LINK_HELD] * 2
+    assert left_indices(schedule) == ([0, 2, 3, 4, 5, 6, 7], 1)
+
+
+def test_link_schedule_checks():
+    with pytest.raises(ValueError):
+        model.run_link(WORDS, [model.LINK_HELD] * 7)
+    with pytest.raises(ValueError):
+        model.run_link(WORDS[:1], ["low"])
+
+
+def test_held_link_schedules():
+    assert gen_cases.ready_then_held(3) == [model.LINK_READY, model.LINK_HELD, model.LINK_HELD]
+    schedule = gen_cases.held_with_pulse(8)
+    assert schedule.index(model.LINK_PULSE) == model.RETUNE_QUEUE_DEPTH + 1
+    assert schedule.count(model.LINK_HELD) == 7
+    with pytest.raises(RuntimeError):
+        gen_cases.held_with_pulse(5)
+
+
 # committed cases
 
 CASE_FILES = {"samples.hex": (0, 6), "setup.hex": (1, 12), "events.hex": (2, 20),
@@ -315,3 +412,19 @@ def test_case_files_agree_with_params(name):
         lines = (folder / file_name).read_text().split()
         assert len(lines) == params[index], file_name
         assert all(len(line) == digits for line in lines), file_name
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.HELD_LINKS))
+def test_link_file_agrees_with_retunes(name):
+    folder = gen_cases.CASES_DIR / name
+    lines = (folder / "link.hex").read_text().split()
+    assert all(len(line) == 12 for line in lines)
+    values = [int(line, 16) for line in lines]
+    count, drops = values[0] >> 32, values[0] & 0xFFFFFFFF
+    assert len(values) == count + 1
+    commands = [int(line, 16) & 0xFFFFFFFF for line in (folder / "retunes.hex").read_text().split()]
+    left = [(value >> 32, value & 0xFFFFFFFF) for value in values[1:]]
+    assert all(commands[index] == word for index, word in left)
+    assert [index for index, _ in left] == sorted(index for index, _ in left)
+    assert count + drops == len(commands)
+    assert (left, drops) == model.run_link(commands, gen_cases.HELD_LINKS[name](len(commands)))
