@@ -100,3 +100,8 @@ output_ns = [0.0, 10.0]
 top = "hopacq_tb"
 files = ["tb/hopacq_tb.sv"]
 plusargs = ["+test=long_dwell"]
+
+# the retune queue's rule of release 1.2 must fail the bench's held-link case
+[[fault]]
+patch = "tests/faults/rt_queue_release_1_2.patch"
+fails = "bench"
