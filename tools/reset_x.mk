@@ -5,7 +5,8 @@ reset-x:
 	tools/reset_x.sh rtl
 
 reset-x-netlist:
-	tools/reset_x.sh netlist
+	RESET_X_NETLISTS="$(abspath $(BUILD_DIR)/hopacq_corr/$(FINAL_hopacq_corr).v $(BUILD_DIR)/hopacq/$(FINAL_hopacq).v)" \
+	    tools/reset_x.sh netlist
 
 test-reset-x:
 	tools/reset_x.sh test

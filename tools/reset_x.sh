@@ -67,7 +67,7 @@ case $mode in
     ;;
 
   netlist)
-    netlists=("$root/build/hopacq_corr/9_finish.v" "$root/build/hopacq/9_finish.v")
+    read -r -a netlists <<< "${RESET_X_NETLISTS:?RESET_X_NETLISTS names the final netlists}"
     for netlist in "${netlists[@]}"; do
       [[ -r $netlist ]] || fail "cannot read $netlist"
     done

@@ -20,31 +20,42 @@ rtl_files = $(shell for file in $(design_json_$(1)) design.json; do \
     if [ -f $$file ]; then jq -r '.files[]' $$file; exit; fi; done; \
     echo rtl/hopacq_pkg.sv; ls rtl/*.sv | grep -vx rtl/hopacq_pkg.sv)
 
+# The top's layout is release 1.2's, rebuilt from the RTL of that release, and the metal-only change
+# brings it to the design's RTL. Synthesis of the design's RTL is only compared with the changed
+# netlist.
+synth_json_hopacq := designs/hopacq_base.json
+synth_json_hopacq_corr := designs/hopacq_corr.json
+synth_rtl_files = $(shell jq -r '.files[]' $(synth_json_$(1)))
+
 # the partition is a black box at the top, where its four instances stay
 blackboxes_hopacq := hopacq_corr
 blackboxes_hopacq_corr :=
 
 synth_libs = $(LIB_SLOW) $(call sram_libs,$(1),slow_1p08V_125C)
 synth_lefs = $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,$(1))
-synth_inputs = $(call rtl_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl flow/tech/layer_rc.tcl \
+synth_inputs = constraints/$(1).func.sdc tools/synth.tcl flow/tech/layer_rc.tcl \
     $(TECH_DIR)/dont_use_synth.txt $(TECH_DIR)/tie_cells.txt
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
+# $(call synth_rules,LEVEL,OUT_DIR,RTL_FILES)
 define synth_rules
-build/$(1)/1_synth.sha256: FORCE $(TECH_LISTS)
-	$$(call input_stamp,$$(call synth_inputs,$(1)),$(SYNTH_VERSION) $$(call rtl_files,$(1)) $$(call synth_libs,$(1)) $$(call synth_lefs,$(1)) $(blackboxes_$(1)))
+$(2)/1_synth.sha256: FORCE $(TECH_LISTS)
+	$$(call input_stamp,$$(call synth_inputs,$(1)) $(3),$(SYNTH_VERSION) $(3) $$(call synth_libs,$(1)) $$(call synth_lefs,$(1)) $(blackboxes_$(1)))
 
-build/$(1)/1_synth.v build/$(1)/1_synth.stats &: build/$(1)/1_synth.sha256
-	mkdir -p build/$(1)/logs
-	rm -rf build/$(1)/1_synth.stages
-	LEVEL=$(1) TOP=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) \
+$(2)/1_synth.v $(2)/1_synth.stats &: $(2)/1_synth.sha256
+	mkdir -p $(2)/logs
+	rm -rf $(2)/1_synth.stages
+	LEVEL=$(1) TOP=$(1) OUT_DIR=$(2) THREADS=$(THREADS) \
 	LIB_FILES='$$(call synth_libs,$(1))' LEF_FILES='$$(call synth_lefs,$(1))' \
 	LAYER_RC=flow/tech/layer_rc.tcl DONT_USE_FILE=$(TECH_DIR)/dont_use_synth.txt TIE_FILE=$(TECH_DIR)/tie_cells.txt \
-	RTL_FILES='$$(call rtl_files,$(1))' BLACKBOXES='$(blackboxes_$(1))' \
+	RTL_FILES='$(3)' BLACKBOXES='$(blackboxes_$(1))' \
 	SDC_FILE=constraints/$(1).func.sdc SDC_DIR=/opt/signoff GATESYN_CACHE=$(abspath $(TECH_DIR))/gatesyn-cache \
-	$(SYNTH) tools/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -20 $(2)/logs/1_synth.log; exit 1; }
 endef
-$(foreach level,hopacq_corr hopacq,$(eval $(call synth_rules,$(level))))
+$(foreach level,hopacq_corr hopacq,$(eval $(call synth_rules,$(level),build/$(level),$(call synth_rtl_files,$(level)))))
+
+# the design's RTL at the top, for the equivalence of the changed netlist
+$(eval $(call synth_rules,hopacq,build/hopacq/eco,$(call rtl_files,hopacq)))
 
 .PHONY: synth cell-count eqcheck
 synth: build/$(LEVEL)/1_synth.v
@@ -57,9 +68,10 @@ cell-count: build/hopacq_corr/1_synth.stats build/hopacq/1_synth.stats
 
 # equivalence of a level's netlist to its RTL, the synthesized one unless EQ_NETLIST names another
 EQ_NETLIST ?= build/$(LEVEL)/1_synth.v
+EQ_STAGES ?= build/$(LEVEL)/1_synth.stages
 eqcheck: $(EQ_NETLIST)
 	LIB_FILES='$(call synth_libs,$(LEVEL))' RTL_FILES='$(call rtl_files,$(LEVEL))' BLACKBOXES='$(blackboxes_$(LEVEL))' \
-	THREADS=$(THREADS) tclsh tools/eqcheck/run.tcl $(LEVEL) $(EQ_NETLIST) build/$(LEVEL)/1_synth.stages build/eq/$(LEVEL)
+	THREADS=$(THREADS) tclsh tools/eqcheck/run.tcl $(LEVEL) $(EQ_NETLIST) $(EQ_STAGES) build/eq/$(LEVEL)
 
 # tool-neutral name for the project's make targets
 .PHONY: equivalence
