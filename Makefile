@@ -10,6 +10,9 @@ SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_DIR_hopacq_corr ?= $(SIGNOFF_OUT)/hopacq_corr-final
 SIGNOFF_DIR_hopacq ?= $(SIGNOFF_OUT)/hopacq-final
+# the top's base layout, before its metal-only change, and sign-off's timing of it
+BASE_hopacq := 9_finish
+SIGNOFF_BASE_hopacq ?= $(SIGNOFF_OUT)/hopacq-base
 
 include tools/tools.mk
 include flow/flow.mk
@@ -21,7 +24,7 @@ include tools/reset_x.mk
 
 .PHONY: help FORCE cases check-cases test-model bench coverage mutants mutant-proofs test-mutant-proofs early route-all scan-shift-all \
         check-floorplan-all check-floorplan-final-all scan-chains-all test-scan-chains equivalence-all own-checks \
-        test-own-checks correlation-records signoff ci
+        test-own-checks correlation-records signoff signoff-base ci
 
 help:
 	@echo "make ci              what continuous integration runs"
@@ -33,7 +36,7 @@ help:
 	@echo "make mutant-proofs   proofs that the mutants which the benches let through change no output"
 	@echo "make synth LEVEL=L   synthesis of one level (hopacq_corr or hopacq)"
 	@echo "make place-all       both levels through placement, partition first"
-	@echo "make route-all       both levels to GDS, with the partition's routed views"
+	@echo "make route-all       both levels to GDS, with the partition's routed views, and the top's metal-only change"
 	@echo "make scan-shift-all  shift through every scan chain of both final netlists"
 	@echo "make early           sign-off constraint check on both placed levels"
 	@echo "make equivalence-all equivalence of both final netlists with the RTL"
@@ -90,6 +93,7 @@ early: build/hopacq_corr/5_place.def build/hopacq/5_place.def
 route-all: place-all
 	$(MAKE) gds views LEVEL=hopacq_corr
 	$(MAKE) gds LEVEL=hopacq
+	$(MAKE) metal-eco build/hopacq/eco/1_synth.v
 
 check-floorplan-all: check-floorplan-hopacq_corr check-floorplan-hopacq
 
@@ -114,8 +118,8 @@ test-scan-chains:
 
 # the last netlist of the flow, scan held off
 equivalence-all:
-	$(MAKE) equivalence LEVEL=hopacq_corr EQ_NETLIST=build/hopacq_corr/9_finish.v
-	$(MAKE) equivalence LEVEL=hopacq EQ_NETLIST=build/hopacq/9_finish.v
+	$(MAKE) equivalence LEVEL=hopacq_corr EQ_NETLIST=build/hopacq_corr/$(FINAL_hopacq_corr).v
+	$(MAKE) equivalence LEVEL=hopacq EQ_NETLIST=build/hopacq/$(FINAL_hopacq).v EQ_STAGES=build/hopacq/eco/1_synth.stages
 
 # the project's own checks of what sign-off does not measure, on the routed levels and the
 # sign-off runs in $(SIGNOFF_DIR_hopacq_corr) and $(SIGNOFF_DIR_hopacq)
@@ -138,7 +142,13 @@ SIGNOFF_ARGS ?=
 signoff: route-all handoff
 	$(SIGNOFF) run signoff/hopacq_corr.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq_corr) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/hopacq.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq) $(SIGNOFF_ARGS)
+	$(MAKE) signoff-base
 	$(MAKE) own-checks test-own-checks
+
+# Sign-off's timing of the top's base layout, release 1.2's, against which the correlation and
+# stage-margin checks measure the layout flow's estimates: the metal-only change is not estimated.
+signoff-base:
+	$(SIGNOFF) run signoff/hopacq.toml --only slack -D top_layout=$(BASE_hopacq) -j $(THREADS) --out $(SIGNOFF_BASE_hopacq)
 
 ci: test-model check-cases kit-views test-kit-views bench coverage mutants mutant-proofs route-all scan-chains-all scan-shift-all check-floorplan-all \
     check-floorplan-final-all early equivalence-all reset-x test-own-checks

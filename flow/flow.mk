@@ -2,6 +2,9 @@ include flow/tech/tech.mk
 
 LEVEL ?= hopacq_corr
 LEVELS := hopacq_corr hopacq
+# each level's last stage: the top ends with the metal-only change on release 1.2's layout
+FINAL_hopacq_corr := 9_finish
+FINAL_hopacq := 10_metal_eco
 THREADS ?= 4
 BUILD_DIR ?= build
 # wire RC of each level's estimates, fitted to its own extraction
@@ -94,8 +97,8 @@ check-floorplan-$1: $(BUILD_DIR)/$1/5_place.def
 test-check-floorplan-$1: $(BUILD_DIR)/$1/5_place.def
 	@$(call stage_env,$1) CHECK_DEF=$(BUILD_DIR)/$1/5_place.def CHECK_STAGE=place tclsh tests/test_check_floorplan.tcl
 
-check-floorplan-final-$1: $(BUILD_DIR)/$1/9_finish.def
-	@$(call stage_env,$1) FLOW_LEFS="$$(LEFS_final_$1)" CHECK_DEF=$(BUILD_DIR)/$1/9_finish.def CHECK_STAGE=final \
+check-floorplan-final-$1: $(BUILD_DIR)/$1/$(FINAL_$1).def
+	@$(call stage_env,$1) FLOW_LEFS="$$(LEFS_final_$1)" CHECK_DEF=$(BUILD_DIR)/$1/$(FINAL_$1).def CHECK_STAGE=final \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
 
@@ -194,6 +197,21 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
+# The top's metal-only change: spares joined and the touched nets routed again on release 1.2's
+# routed database, every cell and the base layers kept.
+$(eval $(call corner_stage,hopacq,10_metal_eco,9_finish,flow/eco/rt_queue.tcl flow/scripts/route_capacity.tcl $(STAGE_HOOK_FILES)))
+
+$(BUILD_DIR)/hopacq/10_metal_eco.v $(BUILD_DIR)/hopacq/10_metal_eco.spef: $(BUILD_DIR)/hopacq/10_metal_eco.odb ;
+
+$(BUILD_DIR)/hopacq/10_metal_eco.gds: $(BUILD_DIR)/hopacq/10_metal_eco.def flow/scripts/gds.py $(GDS_hopacq)
+	@echo "hopacq metal eco GDS"
+	@klayout -zz -r flow/scripts/gds.py -rd def_file=$(BUILD_DIR)/hopacq/10_metal_eco.def -rd out_file=$@ \
+	    -rd lef_files="$(abspath $(LEFS_final_hopacq))" -rd gds_files="$(abspath $(GDS_hopacq))" \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map > $(BUILD_DIR)/hopacq/logs/gds_metal_eco.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/hopacq/logs/gds_metal_eco.log; exit 1; }
+
+metal-eco: $(BUILD_DIR)/hopacq/10_metal_eco.gds
+
 scan: $(BUILD_DIR)/$(LEVEL)/5s_scan.odb
 cts: $(BUILD_DIR)/$(LEVEL)/6_cts.odb
 groute: $(BUILD_DIR)/$(LEVEL)/7_groute.odb
@@ -202,7 +220,7 @@ eco: $(BUILD_DIR)/$(LEVEL)/8_eco.odb
 finish: $(BUILD_DIR)/$(LEVEL)/9_finish.odb
 gds: $(BUILD_DIR)/$(LEVEL)/9_finish.gds
 
-.PHONY: scan cts groute route eco finish gds
+.PHONY: scan cts groute route eco finish gds metal-eco
 
 # scan shift through every chain of the final netlist
 SCAN_MODELS := $(KIT_CELLS)/verilog/sg13g2_udp.v $(KIT_CELLS)/verilog/sg13g2_stdcell.v \
@@ -214,14 +232,14 @@ SCAN_CHAINS_hopacq_corr := $(BUILD_DIR)/hopacq_corr/scan/chains.txt
 SCAN_CHAINS_hopacq := $(BUILD_DIR)/hopacq/scan/chains.txt \
     $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr0:8 $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr1:16 \
     $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr2:24 $(BUILD_DIR)/hopacq_corr/scan/chains.txt@u_corr3:32
-scan_shift_args = $1 "$(SCAN_CHAINS_$1)" $(BUILD_DIR)/$1/scan/$2 $(SCAN_MODELS_$1) $(BUILD_DIR)/$1/9_finish.v
+scan_shift_args = $1 "$(SCAN_CHAINS_$1)" $(BUILD_DIR)/$1/scan/$2 $(SCAN_MODELS_$1) $(BUILD_DIR)/$1/$(FINAL_$1).v
 
 define scan_shift_rules
-scan-shift-$1: $(BUILD_DIR)/$1/9_finish.v
+scan-shift-$1: $(BUILD_DIR)/$1/$(FINAL_$1).v
 	@test -n "$(SIM_NETLIST)" || { echo "SIM_NETLIST is not defined: include tools/tools.mk"; exit 1; }
 	@SCAN_SIM='$$(call SIM_NETLIST,%f,scan_tb)' tclsh scripts/scan_shift.tcl $$(call scan_shift_args,$1,shift)
 
-test-scan-shift-$1: $(BUILD_DIR)/$1/9_finish.v
+test-scan-shift-$1: $(BUILD_DIR)/$1/$(FINAL_$1).v
 	@test -n "$(SIM_NETLIST)" || { echo "SIM_NETLIST is not defined: include tools/tools.mk"; exit 1; }
 	@SCAN_SIM='$$(call SIM_NETLIST,%f,scan_tb)' tclsh tests/test_scan_shift.tcl $$(call scan_shift_args,$1,test)
 endef
@@ -240,12 +258,12 @@ view_libs_hopacq_corr = $(call kit_libs,$1)
 view_libs_hopacq = $(call kit_libs,$1) $(VIEWS)/hopacq_corr_$1.lib
 
 define view_rules
-$(BUILD_DIR)/$1/stamps/views_%.sha: $(BUILD_DIR)/$1/9_finish.odb $(BUILD_DIR)/$1/9_finish.spef \
+$(BUILD_DIR)/$1/stamps/views_%.sha: $(BUILD_DIR)/$1/$(FINAL_$1).odb $(BUILD_DIR)/$1/$(FINAL_$1).spef \
         $(SDC_$1) $(call tech_files,$1) flow/scripts/views.tcl $(if $(filter hopacq,$1),$(VIEWS)/hopacq_corr_%.lib) FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$$*)
 
 $(BUILD_DIR)/$1/views/$1_%.lib: $(BUILD_DIR)/$1/stamps/views_%.sha
-	$$(call run_stage,$1,views,views_$$*,CORNER=$$* FLOW_LIBS= CORNER_LIBS="$$(call view_libs_$1,$$*)")
+	$$(call run_stage,$1,views,views_$$*,CORNER=$$* FLOW_LIBS= CORNER_LIBS="$$(call view_libs_$1,$$*)" VIEWS_STAGE=$(FINAL_$1))
 
 # the slow session also writes the LEF
 $(BUILD_DIR)/$1/views/$1.lef: $(BUILD_DIR)/$1/views/$1_slow.lib ;
@@ -253,7 +271,7 @@ $(BUILD_DIR)/$1/views/$1.lef: $(BUILD_DIR)/$1/views/$1_slow.lib ;
 .NOTINTERMEDIATE: $(foreach corner,slow typ fast,$(BUILD_DIR)/$1/stamps/views_$(corner).sha)
 
 views-$1: $(BUILD_DIR)/$1/views/$1.lef $(foreach corner,slow typ fast,$(BUILD_DIR)/$1/views/$1_$(corner).lib) \
-       $(BUILD_DIR)/$1/9_finish.v $(BUILD_DIR)/$1/9_finish.gds
+       $(BUILD_DIR)/$1/$(FINAL_$1).v $(BUILD_DIR)/$1/$(FINAL_$1).gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
@@ -266,11 +284,11 @@ HANDOFF := $(BUILD_DIR)/handoff
 handoff: views-hopacq_corr views-hopacq
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD_DIR)/hopacq/9_finish.gds $(HANDOFF)/hopacq.gds
+	cp $(BUILD_DIR)/hopacq/$(FINAL_hopacq).gds $(HANDOFF)/hopacq.gds
 	cp $(BUILD_DIR)/hopacq/views/hopacq.lef $(BUILD_DIR)/hopacq/views/hopacq_*.lib $(HANDOFF)/
-	cat $(BUILD_DIR)/hopacq/9_finish.v $(BUILD_DIR)/hopacq_corr/9_finish.v > $(HANDOFF)/hopacq.v
-	cp $(BUILD_DIR)/hopacq/9_finish.spef $(HANDOFF)/hopacq.spef
-	cp $(BUILD_DIR)/hopacq_corr/9_finish.spef $(HANDOFF)/hopacq_corr.spef
+	cat $(BUILD_DIR)/hopacq/$(FINAL_hopacq).v $(BUILD_DIR)/hopacq_corr/$(FINAL_hopacq_corr).v > $(HANDOFF)/hopacq.v
+	cp $(BUILD_DIR)/hopacq/$(FINAL_hopacq).spef $(HANDOFF)/hopacq.spef
+	cp $(BUILD_DIR)/hopacq_corr/$(FINAL_hopacq_corr).spef $(HANDOFF)/hopacq_corr.spef
 	cp constraints/hopacq.func.sdc constraints/hopacq.shift.sdc $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
@@ -278,11 +296,18 @@ handoff: views-hopacq_corr views-hopacq
 
 # picture of the whole block from the merged GDS, for the README
 # with the top's spare clusters marked in red
-doc/img/hopacq_gds.png: $(BUILD_DIR)/hopacq/9_finish.gds flow/scripts/gds_picture.py
+doc/img/hopacq_gds.png: $(BUILD_DIR)/hopacq/$(FINAL_hopacq).gds flow/scripts/gds_picture.py
 	klayout -zz -r flow/scripts/gds_picture.py -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/sg13g2.lyp \
 	    -rd clusters=$(BUILD_DIR)/hopacq/reports/spares.txt -rd mark_size=36 \
 	    -rd out_file=$@ -rd width=640 -rd height=400
 
-picture: doc/img/hopacq_gds.png
+# zoom on the top's metal-only change: touched nets in red, joined spares in blue
+doc/img/hopacq_metal_eco.png: $(BUILD_DIR)/hopacq/10_metal_eco.gds flow/scripts/eco_picture.py
+	klayout -zz -r flow/scripts/eco_picture.py -rd gds_file=$< -rd layer_props=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd def_file=$(BUILD_DIR)/hopacq/10_metal_eco.def -rd nets_file=$(BUILD_DIR)/hopacq/reports/10_metal_eco_nets.txt \
+	    -rd table_file=$(BUILD_DIR)/hopacq/reports/10_metal_eco_table.txt -rd margin_um=8 \
+	    -rd out_file=$@ -rd width=800 -rd height=600
+
+picture: doc/img/hopacq_gds.png doc/img/hopacq_metal_eco.png
 
 .PHONY: picture

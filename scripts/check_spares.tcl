@@ -47,6 +47,30 @@ foreach path [list $::env(SPARE_ODB) $::env(SPARE_CHAINS) $::env(SPARE_CELLS)] {
 }
 file delete -force $::env(SPARE_RESULT) $::env(SPARE_CLUSTERS)
 
+# A metal-only change joins some spares: its table (cell, pin, base net, new net, reason, tab
+# separated, one header line) names their pins, which are then checked as the table has them.
+set change_rows {}
+set change_pins {}
+if {[info exists ::env(SPARE_CHANGE)] && $::env(SPARE_CHANGE) ne ""} {
+    if {![file readable $::env(SPARE_CHANGE)]} {
+        give_up "cannot read $::env(SPARE_CHANGE)"
+    }
+    set change_file [open $::env(SPARE_CHANGE)]
+    set change_lines [lrange [split [string trimright [read $change_file] \n] \n] 1 end]
+    close $change_file
+    foreach line $change_lines {
+        set fields [split $line \t]
+        if {[llength $fields] != 5 || [lindex $fields 0] eq "" || [lindex $fields 1] eq "" || [lindex $fields 3] eq ""} {
+            give_up "cannot parse the change line of $::env(SPARE_CHANGE): $line"
+        }
+        lappend change_rows $fields
+        dict set change_pins "[plain [lindex $fields 0]]/[lindex $fields 1]" [plain [lindex $fields 3]]
+    }
+    if {![llength $change_rows]} {
+        give_up "$::env(SPARE_CHANGE) lists no change"
+    }
+}
+
 # tie cells of the kit, as the flow lists them
 source $::env(SPARE_CELLS)
 if {![info exists tech_tie_high] || ![info exists tech_tie_low]} {
@@ -124,6 +148,14 @@ foreach inst [$block getInsts] {
 }
 
 set cluster_count [dict size $spares]
+set used {}
+foreach pin [dict keys $change_pins] {
+    set cell [lindex [split $pin /] 0]
+    if {[regexp {^spare_c(\d+)_([a-z0-9]+)_(\d+)$} $cell -> cluster kind]} {
+        if {$kind in {tielo tiehi}} continue
+        dict set used $cell c$cluster
+    }
+}
 if {$cluster_count == 0} {
     result 0 "spares found" "no instance named spare_c<NN>_* among [llength $logic] logic cells"
     write_result
@@ -187,6 +219,7 @@ dict for {cluster members} $spares {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             set where "[plain [$inst getName]]/$pin"
+            if {[dict exists $change_pins $where]} continue
             if {$net ne "NULL" && $net ne ""} {
                 dict set spare_nets [$net getName] $net
             }
@@ -284,7 +317,8 @@ set strangers {}
 dict for {net_name net} $spare_nets {
     if {[$net getSigType] in {POWER GROUND}} continue
     foreach other [$net getITerms] {
-        if {![is_spare [$other getInst]]} {
+        if {![is_spare [$other getInst]]
+                && ![dict exists $change_pins "[plain [[$other getInst] getName]]/[[$other getMTerm] getName]"]} {
             lappend strangers "[plain [[$other getInst] getName]]/[[$other getMTerm] getName] on [plain $net_name]"
         }
     }
@@ -296,6 +330,36 @@ if {[llength $strangers]} {
     result 0 "spare nets" "[llength $strangers] other pins: [lrange $strangers 0 4]"
 } else {
     result 1 "spare nets" "[dict size $spare_nets] nets reach spares only"
+}
+
+# every pin of the change's table as the layout has it
+if {[llength $change_rows]} {
+    set change_cells {}
+    foreach row $change_rows {
+        dict set change_cells [plain [lindex $row 0]] NULL
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $change_cells [plain [$inst getName]]]} {
+            dict set change_cells [plain [$inst getName]] $inst
+        }
+    }
+    set differ {}
+    foreach row $change_rows {
+        lassign $row cell pin was net
+        set inst [dict get $change_cells [plain $cell]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        set now [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [plain [[$iterm getNet] getName]]}]
+        if {$now ne [plain $net]} {
+            lappend differ "$cell/$pin on '$now', the table has '$net'"
+        }
+    }
+    if {[llength $differ]} {
+        result 0 "change" "[llength $differ] of [llength $change_rows] pins differ: [lrange $differ 0 4]"
+    } else {
+        result 1 "change" [format "%d pins as the table has them, %d spares used (%s), %d of %d left" \
+            [llength $change_rows] [dict size $used] [join [lsort [dict keys $used]] " "] \
+            [expr {$spare_cells - [dict size $used]}] $spare_cells]
+    }
 }
 
 # placement and scan
@@ -386,7 +450,7 @@ if {[llength $logic] == 0} {
 
 # cluster table
 set out [open $::env(SPARE_CLUSTERS) w]
-puts $out "# level $level: cluster, centre x and y (um), spares, ties, logic cells nearest to it, farthest of them (um)"
+puts $out "# level $level: cluster, centre x and y (um), spares, ties, logic cells nearest to it, farthest of them (um), spares used by a change"
 foreach {cluster cx cy} [lsort -stride 3 -dictionary $centres] {
     set ties 0
     foreach inst [dict get $spares $cluster] {
@@ -396,8 +460,9 @@ foreach {cluster cx cy} [lsort -stride 3 -dictionary $centres] {
     }
     set count [expr {[dict exists $served $cluster] ? [dict get $served $cluster] : 0}]
     set far [expr {[dict exists $reach $cluster] ? [dict get $reach $cluster] : 0.0}]
-    puts $out [format "%s %.1f %.1f %d %d %d %.1f" $cluster $cx $cy \
-        [expr {[llength [dict get $spares $cluster]] - $ties}] $ties $count $far]
+    set taken [llength [lsearch -all -exact [dict values $used] $cluster]]
+    puts $out [format "%s %.1f %.1f %d %d %d %.1f %d" $cluster $cx $cy \
+        [expr {[llength [dict get $spares $cluster]] - $ties}] $ties $count $far $taken]
 }
 close $out
 

@@ -168,7 +168,7 @@ def chain_lengths(specs):
 
 
 # spare clusters as the spare check wrote them: cluster, centre x and y, spares, ties,
-# logic cells nearest to it, farthest of them
+# logic cells nearest to it, farthest of them, spares used by a metal-only change
 
 def spare_clusters(path):
     rows = []
@@ -176,14 +176,16 @@ def spare_clusters(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 7 or not re.fullmatch(r"c\d+", fields[0]):
+        if len(fields) != 8 or not re.fullmatch(r"c\d+", fields[0]):
             fail(f"cannot parse the cluster line of {path}: {line!r}")
         try:
             x, y, far = float(fields[1]), float(fields[2]), float(fields[6])
-            spares, ties, served = int(fields[3]), int(fields[4]), int(fields[5])
+            spares, ties, served, used = int(fields[3]), int(fields[4]), int(fields[5]), int(fields[7])
         except ValueError:
             fail(f"cannot parse the cluster line of {path}: {line!r}")
-        rows.append([fields[0], f"{x:.1f}", f"{y:.1f}", spares, ties, served, f"{far:.1f}"])
+        if used > spares:
+            fail(f"cluster {fields[0]} of {path} has {used} spares used of {spares}")
+        rows.append([fields[0], f"{x:.1f}", f"{y:.1f}", spares, spares - used, ties, served, f"{far:.1f}"])
     if not rows:
         fail(f"{path} lists no spare cluster")
     return rows
@@ -241,18 +243,21 @@ def main():
                   f"Spare clusters of each level in run {args.run}, from the spare check's cluster tables. "
                   "Centres are those of the cluster's bounding box in the level's own coordinates. "
                   "Each logic cell is counted at its nearest cluster, and the last column gives the "
-                  "farthest of them.", ""]
+                  "farthest of them. Spares left are those that no metal-only change has joined.", ""]
         for spec in args.spares:
             level, _, path = spec.partition("=")
             if not path:
                 fail(f"--spares takes LEVEL=PATH, not {spec!r}")
             rows = spare_clusters(path)
             spares = sum(row[3] for row in rows)
-            ties = sum(row[4] for row in rows)
-            farthest = max(float(row[6]) for row in rows)
+            left = sum(row[4] for row in rows)
+            ties = sum(row[5] for row in rows)
+            farthest = max(float(row[7]) for row in rows)
             lines += [f"``{level}`` holds {spares} spare cells and {ties} tie cells in {len(rows)} clusters, "
-                      f"and its farthest logic cell is {farthest:.1f} um from a cluster centre.", ""]
-            lines += table(["Cluster", "x (um)", "y (um)", "Spares", "Ties", "Logic cells", "Farthest (um)"], rows)
+                      f"{left} of the spares left, and its farthest logic cell is {farthest:.1f} um from a "
+                      "cluster centre.", ""]
+            lines += table(["Cluster", "x (um)", "y (um)", "Spares", "Left", "Ties", "Logic cells", "Farthest (um)"],
+                           rows)
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))

@@ -29,12 +29,17 @@ rc-correlation:
 # count, mix, tie-offs and reach of the spare cells
 # SPARES_BUILD_DIR can name another run's build folder, which is then only read.
 SPARES_BUILD_DIR ?= $(BUILD_DIR)
+# the top's spares that the metal-only change joined, as its table lists them
+SPARE_CHANGE_hopacq_corr :=
+SPARE_CHANGE_hopacq = $(SPARES_BUILD_DIR)/hopacq/reports/$(FINAL_hopacq)_table.txt
 check-spares:
 	@test -n "$(PNR)" || { echo "PNR is not defined: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(LAYOUT_CHECKS)
 	@status=0; for level in hopacq_corr hopacq; do \
 	    echo "$$level spare cells"; \
-	    SPARE_LEVEL=$$level SPARE_ODB=$(SPARES_BUILD_DIR)/$$level/9_finish.odb \
+	    case $$level in hopacq) final=$(FINAL_hopacq) change=$(SPARE_CHANGE_hopacq);; \
+	        *) final=$(FINAL_hopacq_corr) change=$(SPARE_CHANGE_hopacq_corr);; esac; \
+	    SPARE_LEVEL=$$level SPARE_ODB=$(SPARES_BUILD_DIR)/$$level/$$final.odb SPARE_CHANGE=$$change \
 	    SPARE_CHAINS=$(SPARES_BUILD_DIR)/$$level/scan/chains.txt SPARE_CELLS=$(TECH_DIR)/cells.tcl \
 	    SPARE_RESULT=$(LAYOUT_CHECKS)/spares_$$level.txt SPARE_CLUSTERS=$(LAYOUT_CHECKS)/spares_$$level.clusters \
 	    $(PNR) scripts/check_spares.tcl > $(LAYOUT_CHECKS)/spares_$$level.log 2>&1; \
@@ -58,7 +63,7 @@ ir-total:
 STAGE_HISTORY := runs/stage_slack.csv
 stage-margins:
 	python3 scripts/stage_margins.py check --history $(STAGE_HISTORY) --build-dir $(BUILD_DIR) \
-	    --partition-signoff $(SIGNOFF_DIR_hopacq_corr) --top-signoff $(SIGNOFF_DIR_hopacq) \
+	    --partition-signoff $(SIGNOFF_DIR_hopacq_corr) --top-signoff $(SIGNOFF_BASE_hopacq) \
 	    --target stage-margins --pending signoff/pending --out doc/stage_margins.rst
 
 # a signed-off run's stage and sign-off slack into the history, in place of its earlier rows:

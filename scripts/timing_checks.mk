@@ -17,8 +17,8 @@ FLAT_CORNERS := slow fast
 FLAT_HOLD_BOUND ?= 0.050
 flat_netlist_signoff = $(SIGNOFF_DIR_$1)/layout/final.v
 flat_spef_signoff = $(SIGNOFF_DIR_$1)/parasitics/$(CELL_CORNER_$2).spef
-flat_netlist_flow = $(BUILD_DIR)/$1/9_finish.v
-flat_spef_flow = $(BUILD_DIR)/$1/9_finish.spef
+flat_netlist_flow = $(BUILD_DIR)/$1/$(FINAL_$1).v
+flat_spef_flow = $(BUILD_DIR)/$1/$(FINAL_$1).spef
 flat_netlist = $(call flat_netlist_$(FLAT_PARASITICS),$1)
 flat_spef = $(call flat_spef_$(FLAT_PARASITICS),$1,$2)
 # both runs count port budgets from the registers that the top's sign-off run took as reference
@@ -58,7 +58,11 @@ flat-timing: $(flat_runs:%=flat-timing-%)
 	    --hold-bound $(FLAT_HOLD_BOUND) --pending signoff/pending --out $(TIMING_CHECKS)/flat_timing.txt
 
 # slack at global route against slack on sign-off's extraction
+# The top's estimate is that of its base layout, so sign-off's timing of the base is read there.
 CORRELATION_PATHS ?= 200
+SIGNOFF_BASE_hopacq ?= build/signoff/hopacq-base
+CORRELATION_SIGNOFF_hopacq_corr = $(SIGNOFF_DIR_hopacq_corr)
+CORRELATION_SIGNOFF_hopacq = $(SIGNOFF_BASE_hopacq)
 CORRELATION_BOUND ?= 0.150
 
 define correlation_rules
@@ -73,14 +77,14 @@ slack-correlation-$1:
 	    || { echo "$1 timing at global route stopped:"; tail -5 $$(TIMING_CHECKS)/correlation/$1/groute.log; }
 	@echo "$1 timing on sign-off's extraction"
 	@LEVEL=$1 CORRELATION_STAGE=final CORRELATION_LIBS="$$(LIBS_slow_$1)" \
-	    CORRELATION_NETLIST=$$(SIGNOFF_DIR_$1)/layout/final.v CORRELATION_SPEF=$$(SIGNOFF_DIR_$1)/parasitics/$$(CELL_CORNER_slow).spef \
+	    CORRELATION_NETLIST=$$(CORRELATION_SIGNOFF_$1)/layout/final.v CORRELATION_SPEF=$$(CORRELATION_SIGNOFF_$1)/parasitics/$$(CELL_CORNER_slow).spef \
 	    CORRELATION_SDC=constraints/$1.func.sdc CORRELATION_OUT=$$(TIMING_CHECKS)/correlation/$1/final.tsv \
 	    $$(PNR) scripts/slack_correlation.tcl > $$(TIMING_CHECKS)/correlation/$1/final.log 2>&1 \
 	    || { echo "$1 timing on sign-off's extraction stopped:"; tail -5 $$(TIMING_CHECKS)/correlation/$1/final.log; }
 	@python3 scripts/compare_slack.py correlation --level $1 \
 	    --estimate $$(TIMING_CHECKS)/correlation/$1/groute.tsv --final $$(TIMING_CHECKS)/correlation/$1/final.tsv \
-	    $$(addprefix --signoff ,$$(wildcard $$(SIGNOFF_DIR_$1)/timing/func/$$(CELL_CORNER_slow)/sta.tsv)) \
-	    --report-json $$(SIGNOFF_DIR_$1)/report.json --layout $$(BUILD_DIR)/$1/9_finish.def $$(BUILD_DIR)/$1/9_finish.gds \
+	    $$(addprefix --signoff ,$$(wildcard $$(CORRELATION_SIGNOFF_$1)/timing/func/$$(CELL_CORNER_slow)/sta.tsv)) \
+	    --report-json $$(CORRELATION_SIGNOFF_$1)/report.json --layout $$(BUILD_DIR)/$1/9_finish.def $$(BUILD_DIR)/$1/9_finish.gds \
 	    --groute-db $$(BUILD_DIR)/$1/7_groute.odb $$(if $$(filter hopacq,$1),--views $$(VIEWS)/hopacq_corr_slow.lib) \
 	    --count $$(CORRELATION_PATHS) --bound $$(CORRELATION_BOUND) --pending signoff/pending --out $$(TIMING_CHECKS)/slack_correlation_$1.txt
 

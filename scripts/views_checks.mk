@@ -1,6 +1,6 @@
 HANDOFF ?= $(BUILD_DIR)/handoff
 VIEWS_CHECKS := $(BUILD_DIR)/checks/views
-VIEWS_DEF ?= $(BUILD_DIR)/hopacq/9_finish.def
+VIEWS_DEF ?= $(BUILD_DIR)/hopacq/$(FINAL_hopacq).def
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 # the abstract does not change with corner or mode, so one session compares it with the layout

@@ -131,6 +131,35 @@ proc spare {name} {
 
 switch -- $case {
     good - none - count_low - wrong_mux - chained {}
+    joined {
+        # a metal-only change: a spare nand2 between two logic cells, and a logic input on a tie
+        set nand [spare spare_c00_nand2_0]
+        set input [[$block findInst "u_logic.g\\\[7\\\]"] findITerm A]
+        set rows {}
+        foreach {pin net} [list A n5 B n6] {
+            set iterm [$nand findITerm $pin]
+            set was [[$iterm getNet] getName]
+            $iterm disconnect
+            $iterm connect [$block findNet $net]
+            lappend rows [list spare_c00_nand2_0 $pin $was $net "joined"]
+        }
+        set joined [odb::dbNet_create $block joined]
+        [$nand findITerm Y] connect $joined
+        lappend rows [list spare_c00_nand2_0 Y {} joined "drives the new net"]
+        $input disconnect
+        $input connect $joined
+        lappend rows [list {u_logic.g[7]} A n7 joined "reads the spare"]
+        set iterm [[$block findInst "u_logic.g\\\[8\\\]"] findITerm A]
+        $iterm disconnect
+        $iterm connect [$block findNet spare_c00_hi]
+        lappend rows [list {u_logic.g[8]} A n8 spare_c00_hi "tied high"]
+        set out [open $work/$case.change w]
+        puts $out "cell\tpin\tbase net\tnew net\treason"
+        foreach row $rows {
+            puts $out [join $row \t]
+        }
+        close $out
+    }
     output_on_logic {
         [[spare spare_c00_nand2_0] findITerm Y] connect [$block findNet n5]
     }

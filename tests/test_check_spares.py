@@ -29,11 +29,12 @@ def build(tmp_path, case, level="hopacq_corr"):
     return tmp_path / f"{case}.odb", tmp_path / f"{case}.chains"
 
 
-def check(tmp_path, database, chains, level="hopacq_corr"):
+def check(tmp_path, database, chains, level="hopacq_corr", change=None):
     result = tmp_path / "result.txt"
     clusters = tmp_path / "clusters.txt"
     env = dict(os.environ, SPARE_LEVEL=level, SPARE_ODB=str(database), SPARE_CHAINS=str(chains),
-               SPARE_CELLS=environment("SPARE_CELLS"), SPARE_RESULT=str(result), SPARE_CLUSTERS=str(clusters))
+               SPARE_CELLS=environment("SPARE_CELLS"), SPARE_RESULT=str(result), SPARE_CLUSTERS=str(clusters),
+               SPARE_CHANGE=str(change) if change else "")
     done = subprocess.run(layout_tool() + [str(CHECK)], env=env, capture_output=True, text=True, cwd=ROOT)
     verdicts = {}
     for line in done.stdout.splitlines():
@@ -54,7 +55,7 @@ def test_good_layout_passes(tmp_path, level):
     assert verdicts == {item: "PASS" for item in ITEMS}, output
     rows = [line.split() for line in clusters.read_text().splitlines() if not line.startswith("#")]
     assert [row[0] for row in rows] == ["c00", "c01", "c02", "c03"]
-    assert all(row[3:5] == ["13", "5"] for row in rows)
+    assert all(row[3:5] == ["13", "5"] and row[7] == "0" for row in rows)
     assert sum(int(row[5]) for row in rows) == 3249
 
 
@@ -75,6 +76,38 @@ def test_spoiled_layout_fails(tmp_path, case, level, failing):
     status, verdicts, output, _ = check(tmp_path, *build(tmp_path, case, level), level=level)
     assert status != 0, output
     assert {item for item, verdict in verdicts.items() if verdict == "FAIL"} == failing, output
+
+
+def test_change_table_passes(tmp_path):
+    database, chains = build(tmp_path, "joined")
+    status, verdicts, output, clusters = check(tmp_path, database, chains, change=tmp_path / "joined.change")
+    assert status == 0, output
+    assert verdicts == {**{item: "PASS" for item in ITEMS}, "change": "PASS"}, output
+    assert "5 pins as the table has them, 1 spares used (spare_c00_nand2_0), 51 of 52 left" in output, output
+    rows = [line.split() for line in clusters.read_text().splitlines() if not line.startswith("#")]
+    assert [row[7] for row in rows] == ["1", "0", "0", "0"], rows
+
+
+def test_change_without_table_fails(tmp_path):
+    status, verdicts, output, _ = check(tmp_path, *build(tmp_path, "joined"))
+    assert status != 0, output
+    assert {item for item, verdict in verdicts.items() if verdict == "FAIL"} == \
+        {"inputs tied", "outputs open", "spare nets"}, output
+
+
+def test_change_table_against_layout(tmp_path):
+    database, chains = build(tmp_path, "joined")
+    table = tmp_path / "joined.change"
+    table.write_text(table.read_text().replace("\tn6\tjoined", "\tn9\tjoined"))
+    status, verdicts, output, _ = check(tmp_path, database, chains, change=table)
+    assert status != 0, output
+    assert {item for item, verdict in verdicts.items() if verdict == "FAIL"} == {"change"}, output
+    assert "spare_c00_nand2_0/B on 'n6', the table has 'n9'" in output, output
+    table.write_text("cell\tpin\tbase net\tnew net\treason\nspare_c00_nand2_0 A n5\n")
+    status, _, output, _ = check(tmp_path, database, chains, change=table)
+    assert status != 0 and "cannot parse the change line" in output, output
+    status, _, output, _ = check(tmp_path, database, chains, change=tmp_path / "absent.change")
+    assert status != 0 and "cannot read" in output, output
 
 
 def test_far_cluster_names_the_worst_cell(tmp_path):
@@ -125,7 +158,7 @@ def test_cluster_table_reaches_integration_tables(tmp_path):
     status, text = tables(tmp_path, clusters)
     assert status == 0, text
     assert "``hopacq_corr`` holds 52 spare cells and 20 tie cells in 4 clusters" in text
-    assert re.search(r"^c03 +301\.2 +298\.1 +13 +5 ", text, re.M), text
+    assert re.search(r"^c03 +301\.2 +298\.1 +13 +13 +5 ", text, re.M), text
     clusters.write_text(clusters.read_text().replace(" 13 5 ", " 13 ", 1))
     status, text = tables(tmp_path, clusters)
     assert status != 0 and "cannot parse the cluster line" in text, text

@@ -6,7 +6,7 @@ file mkdir $views_dir
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
-read_db $build_dir/9_finish.odb
+read_db $build_dir/$::env(VIEWS_STAGE).odb
 
 # The timing view counts the driving cell of the clock port into every arc, so it is written
 # from a copy of the constraints without set_driving_cell.
@@ -22,7 +22,7 @@ close $out
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/9_finish.spef
+read_spef $build_dir/$::env(VIEWS_STAGE).spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
 if {$corner eq "slow"} {
