@@ -131,7 +131,7 @@ correlation-records:
 	@test -n "$(RUN)" || { echo "name the run, for example RUN=R8"; exit 1; }
 	python3 scripts/correlation_records.py --run $(RUN) --build-dir $(BUILD_DIR) \
 	    --rc-dir $(LAYOUT_CHECKS) --slack-dir $(TIMING_CHECKS) \
-	    --level hopacq_corr $(SIGNOFF_DIR_hopacq_corr) --level hopacq $(SIGNOFF_DIR_hopacq) \
+	    --level hopacq_corr $(SIGNOFF_DIR_hopacq_corr) --level hopacq $(SIGNOFF_BASE_hopacq) \
 	    --target correlation-records --out doc/correlation.rst
 
 test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-check-spares test-reset-x \

@@ -184,6 +184,57 @@ the domain's synchronized reset net, where the new register needs a reset.
 and is not tested by scan. After any such change the level is extracted and
 timed again and signed off like the original layout.
 
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 changes the retune queue's rule for a command that finds the
+queue full (specification, Retune link) on release 1.2's routed top layout.
+Every cell, every layer up to Cont and TopMetal2 are release 1.2's. The
+partition is unchanged. ``make metal-eco`` makes the change from release
+1.2's final top database in the stage ``10_metal_eco``, whose table of
+connections is ``flow/eco/rt_queue.tcl``.
+
+In release 1.2's netlist the queue's control logic computes
+``push = cmd_valid & ~full``, ``pop = load & ~empty`` and
+``drop = cmd_valid & full``. The change writes every command
+(``push = cmd_valid``), moves the head and the count on
+``advance = pop | (cmd_valid & full)``, and counts
+``evict = cmd_valid & full & ~pop``. The gates that decode the output
+register's read address from the head keep ``pop``, so the head gets two
+gates of its own. Five spares of cluster ``c36``, 30 to 45 um south of the
+queue's control logic, are joined:
+
+======================  ==================================================  ===========================
+Spare                   Function                                            Tie branches cut
+======================  ==================================================  ===========================
+``spare_c36_nor2_0``    ``advance_n = ~(pop | cmd_valid & full)``           A and B from ``lo_0``
+``spare_c36_inv_0``     ``advance``, to the head and count gates            A from ``lo_2``
+``spare_c36_nand2_0``   ``~(advance & ~head[0])``, for head bit 0           A and B from ``lo_0``
+``spare_c36_nand2_1``   ``~(advance & head[0])``, for head bit 1            A and B from ``lo_1``
+``spare_c36_mux2_0``    ``evict``, ``pop`` selecting the tied-low A1        A0 and S from ``lo_2``
+======================  ==================================================  ===========================
+
+Twelve pins of existing cells move to the new nets: the head's gates
+``_32725_`` (A2, B1) and ``_32726_`` (B), the count's gates ``_61088_`` (B),
+``_61090_`` (A1, B1) and ``_61092_`` (B), the buffer ``rebuffer8742`` in front
+of the drop register (A, now on ``evict``), and ``_32421_`` (A), which formed
+``cmd_valid & ~full`` and now inverts ``cmd_valid`` alone because its other
+input joins the cluster's tie-high net. No gate lost its function, so none is
+left with tied inputs and an open output. No register is added, the clock
+tree is unchanged, and no spare flop is used. The five spares keep their
+``dont_touch``.
+
+The stage destroys the wires of the 18 nets that the change touches (the
+five new ones, nine logic nets that lost or gained a pin, and the cluster's
+four tie nets, which lost or gained a branch) and routes them again on Metal1 to TopMetal1, with
+their vias. No other net's wiring changed, and the router and its antenna
+check found no violation. Sign-off's ``frozen`` check compares the final
+layout with release 1.2's final DEF.
+
+The cost in timing and the spares left are given in the README's results and
+in the Spare cells table below, where cluster ``c36`` has 8 spares left and
+every other cluster its 13.
+
 Generated tables
 ----------------
 

@@ -13,8 +13,8 @@ Port                   Dir    Width   Clock         Function
 =====================  =====  ======  ============  ==========================================
 ``clk_core``           in     1                     core clock, 153.6 MHz
 ``clk_ctrl``           in     1                     control clock, 76.8 MHz, edges on core edges
-``rst_core_n``         in     1     (async)         core domain reset, active low
-``rst_ctrl_n``         in     1     (async)         control domain reset, active low
+``rst_core_n``         in     1       (async)         core domain reset, active low
+``rst_ctrl_n``         in     1       (async)         control domain reset, active low
 ``fe_valid``           in     1       clk_core      front-end sample strobe
 ``fe_i``, ``fe_q``     in     12      clk_core      sample, signed
 ``rt_valid``           out    1       clk_core      retune command valid

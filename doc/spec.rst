@@ -500,19 +500,19 @@ Both levels carry spare cells, so that a later fix can be made by changing
 metal and via layers alone. Spares stand in clusters, and every cluster holds
 the same mix, taken from the cells that the level's own logic uses:
 
-==================  =====  ==========================================
-Cell                Count  Use
-==================  =====  ==========================================
-``sg13g2_sdfrbpq_1``  2    scan flop with active-low reset
-``sg13g2_nand2_1``    2
-``sg13g2_nor2_1``     2
-``sg13g2_inv_1``      2
-``sg13g2_inv_4``      1    stronger inverter, also a driver
-``sg13g2_mux2_1``     1    ``sg13g2_mux2_2`` at the top
-``sg13g2_xnor2_1``    1
-``sg13g2_a22oi_1``    1
-``sg13g2_buf_4``      1
-==================  =====  ==========================================
+======================  =====  ==========================================
+Cell                    Count  Use
+======================  =====  ==========================================
+``sg13g2_sdfrbpq_1``    2      scan flop with active-low reset
+``sg13g2_nand2_1``      2
+``sg13g2_nor2_1``       2
+``sg13g2_inv_1``        2
+``sg13g2_inv_4``        1      stronger inverter, also a driver
+``sg13g2_mux2_1``       1      ``sg13g2_mux2_2`` at the top
+``sg13g2_xnor2_1``      1
+``sg13g2_a22oi_1``      1
+``sg13g2_buf_4``        1
+======================  =====  ==========================================
 
 That is 13 cells a cluster. The clusters are placed after placement has made
 every cell legal, on a square grid of 200 um over the core, where placed logic

@@ -317,6 +317,28 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 421,260 and 820,717
      - :doc:`release_1_2`
+   * - R12
+     - hopacq_corr
+     - 056717d
+     - R11's layout, full sign-off again with the new bench
+     - +0.300 (sign-off)
+     - 0.00
+     - +0.078 (sign-off)
+     - as R11
+     - 0
+     - 421,260
+     - :doc:`r12_metal_eco`
+   * - R12
+     - hopacq
+     - 056717d
+     - release 1.2's routed top, metal-only change, GDS, full sign-off, recorded
+     - +0.344 (flow), +0.352 (sign-off)
+     - 0.00
+     - +0.064 (sign-off)
+     - 18 nets routed again, no router violation
+     - 0
+     - 820,717
+     - :doc:`r12_metal_eco`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).

@@ -12,11 +12,11 @@ hopacq,exceptions,8
 hopacq,hold_slack_ns,0.064218
 hopacq,max_delays_ns,6.51
 hopacq,period_ns,6.51
-hopacq,power_mw,134.827
-hopacq,setup_slack_ns,0.351964
-hopacq,synth_cells,36993
+hopacq,power_mw,134.828
+hopacq,setup_slack_ns,0.351962
+hopacq,synth_cells,37055
 hopacq,timed_endpoints,33475
-hopacq,wire_length_um,3.26314e+06
+hopacq,wire_length_um,3.2636e+06
 hopacq_corr,bench_correlation_interval_cycles,32
 hopacq_corr,bench_cycles,138059
 hopacq_corr,bench_retune_latency_cycles,264

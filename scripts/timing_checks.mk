@@ -2,7 +2,7 @@ SIGNOFF_DIR_hopacq ?= build/signoff/hopacq-final
 SIGNOFF_DIR_hopacq_corr ?= build/signoff/hopacq_corr-final
 TIMING_CHECKS := $(BUILD_DIR)/checks/timing
 
-.PHONY: flat-timing slack-correlation test-timing-checks
+.PHONY: flat-timing slack-correlation test-timing-checks eco-paths
 
 # The layouts and sign-off folders are read in place and never named as prerequisites, so that
 # these checks cannot start a stage of the flow. Each run clears its own folder first, and a run
@@ -105,3 +105,18 @@ test-timing-checks:
 	    TEST_SPEF=$(BUILD_DIR)/hopacq_corr/9_finish.spef \
 	    python3 -m pytest -q -p no:cacheprovider --basetemp=$(TIMING_CHECKS)/tests \
 	    tests/test_flat_timing.py tests/test_slack_correlation.py
+
+# worst paths through the nets of the top's metal-only change, on sign-off's netlist and extraction
+ECO_NETS := $(BUILD_DIR)/hopacq/reports/10_metal_eco_nets.txt
+eco-paths:
+	@test -n "$(PNR)" || { echo "PNR is not defined: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(TIMING_CHECKS)
+	@for corner in slow fast; do \
+	    case $$corner in slow) libs="$(call kit_libs,slow) $(VIEWS)/hopacq_corr_slow.lib" cell=$(CELL_CORNER_slow);; \
+	        *) libs="$(call kit_libs,fast) $(VIEWS)/hopacq_corr_fast.lib" cell=$(CELL_CORNER_fast);; esac; \
+	    ECO_LIBS="$$libs" ECO_NETLIST=$(SIGNOFF_DIR_hopacq)/layout/final.v ECO_SPEF=$(SIGNOFF_DIR_hopacq)/parasitics/$$cell.spef \
+	    ECO_SDC=constraints/hopacq.func.sdc ECO_NETS=$(ECO_NETS) ECO_CORNER=$$corner \
+	    ECO_OUT=$(TIMING_CHECKS)/eco_paths_$$corner.txt $(PNR) scripts/eco_paths.tcl > $(TIMING_CHECKS)/eco_paths_$$corner.log 2>&1 \
+	        || { tail -5 $(TIMING_CHECKS)/eco_paths_$$corner.log; exit 1; }; \
+	    echo "$$corner corner"; cat $(TIMING_CHECKS)/eco_paths_$$corner.txt; \
+	done
