@@ -339,6 +339,17 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 820,717
      - :doc:`r12_metal_eco`
+   * - release 1.3
+     - both
+     - 9bdd286
+     - clean clone beside the locked limits, make signoff, full sign-off of both levels, own checks
+     - +0.300 (partition), +0.352 (top), sign-off
+     - 0.00
+     - +0.078 (partition), +0.064 (top)
+     - as R12
+     - 0
+     - 421,260 and 820,717
+     - :doc:`release_1_3`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
