@@ -424,6 +424,65 @@ synchronously. The partitions take ``rst_n`` from the top's core reset and pass
 it through a two-flop pipeline of their own. Clock gates are ``sg13g2_slgcp_1``
 behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold their value in most cycles are clocked through a gate.
+Release 1.4 added gates for power, and none of them changes the value of any
+register in any cycle, so every output is that of release 1.3. Two kinds are
+used.
+
+A gate on an enable that the register already had opens in exactly the cycles
+in which the register loaded before. These are the metric entries of
+``hyp_metric`` (one gate for each of the 64 entries, on a report for that
+channel), the ranked list of ``hyp_rank`` (``cand_valid``), the followed list,
+selection and command of ``hyp_seqtest``, the counters, command and
+initialization count of ``regs_core``, the queue entries and output word of
+``rt_out`` (one gate for each entry, on a push to it), the partition ports of
+``chz_reorder``, the operands, partial sum and outputs of ``fft_multiply``, the
+read-data registers of every SRAM wrapper, and the port, initialization and
+read-address registers of ``smp_in``. ``track_checked`` and ``eligible`` of
+``hyp_seqtest`` load zero in every cycle without a candidate or a list end, and
+their gates also open while they are not zero.
+
+A stage that loads in every cycle from a source that changes only on known
+cycles is gated to load only in the cycle after its source has changed. In
+every other cycle the value that it would load equals the value that it holds,
+so its contents are those of a register that loads in every cycle. A one-bit
+register delays the source's change by one cycle and opens the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Source changes only after
+     - Gate opens in the cycle after
+   * - ``tap_a``, ``tap_b`` (``smp_in``)
+     - a history bank read, or a new ``tap_bank``
+     - ``read_active`` was high, or ``tap_bank`` moved
+   * - ``size_re``, ``size_im`` (``corr_mag``)
+     - a move of the lanes' result chain
+     - ``hold_load`` or ``hold_shift``
+   * - ``magnitude`` (``corr_mag``)
+     - a load of ``size_re`` and ``size_im``
+     - that load
+   * - ``product`` (``fft_multiply``)
+     - a load of the operands
+     - that load
+   * - ``word`` (``hyp_sweep``)
+     - a family bank read
+     - the bank's read data changed
+
+The preamble signs of ``corr_ctrl`` shift only from ``coef_start`` to the end
+of ``lane_run``. That is 34 shifts of a 32-bit word, so outside it the signs are
+zero and a shift would not change them.
+
+Each of these rules is written into the RTL as an assertion that the held value
+equals the value that the register would load (``held_taps_current``,
+``held_size_current``, ``held_magnitude_current``, ``held_product_current``,
+``held_word_current``, ``idle_signs_zero``), so that every simulation of the
+RTL checks it.
+
 In the ``shift`` mode ``scan_mode`` holds every asynchronous reset inactive and
 ``scan_en`` selects the scan path of the muxed-D scan flops. Eight chains stand
 at the top (``scan_in[7:0]``) and eight in each partition (bits 8p+15:8p+8 of

@@ -79,6 +79,7 @@ module chz_fft (
   ) u_multiply_level0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (butterfly2_valid0),
     .in_re     (butterfly2_re0),
@@ -127,6 +128,7 @@ module chz_fft (
   ) u_multiply_level1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (butterfly2_valid1),
     .in_re     (butterfly2_re1),

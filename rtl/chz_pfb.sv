@@ -150,6 +150,7 @@ module chz_pfb (
   sram_2p_256x32 u_delay0 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (delay_read[0]),
     .a_addr  (delay_read_addr),
     .a_rdata (delay_rdata0),
@@ -164,6 +165,7 @@ module chz_pfb (
   sram_2p_256x32 u_delay1 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (delay_read[1]),
     .a_addr  (delay_read_addr),
     .a_rdata (delay_rdata1),
@@ -185,6 +187,7 @@ module chz_pfb (
   sram_1p_256x32 u_coef (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .read  (coef_ram_read),
     .write (coef_ram_write),
     .addr  (coef_ram_addr),

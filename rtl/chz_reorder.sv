@@ -3,6 +3,7 @@ module chz_reorder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        in_valid,
   input  logic [17:0] in_i,
@@ -98,6 +99,7 @@ module chz_reorder
   sram_1p_64x64 u_buf0 (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .read  (buffer_read[0]),
     .write (buffer_write[0]),
     .addr  (buffer_addr0),
@@ -108,6 +110,7 @@ module chz_reorder
   sram_1p_64x64 u_buf1 (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .read  (buffer_read[1]),
     .write (buffer_write[1]),
     .addr  (buffer_addr1),
@@ -139,18 +142,25 @@ module chz_reorder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      smp_chan <= '0;
-      smp_i    <= '0;
-      smp_q    <= '0;
-    end else begin
-      for (int p = 0; p < NUM_PARTITIONS; p++) begin
-        if (slot_deal && slot[1:0] == 2'(p)) begin
-          smp_chan[p] <= slot[5:2];
-          smp_i[p]    <= deal_i;
-          smp_q[p]    <= deal_q;
-        end
+  for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_port
+    logic port_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_deal && slot[1:0] == 2'(p)),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        smp_chan[p] <= '0;
+        smp_i[p]    <= '0;
+        smp_q[p]    <= '0;
+      end else begin
+        smp_chan[p] <= slot[5:2];
+        smp_i[p]    <= deal_i;
+        smp_q[p]    <= deal_q;
       end
     end
   end

@@ -189,10 +189,20 @@ module corr_ctrl
   end
 
   // preamble signs, bit k in front during tap k and bit k+32 beside it
+  // Outside lane_run the signs have been shifted out at least 32 times and are zero, so they shift
+  // only while the lanes run.
   logic [31:0] signs_low;
   logic [31:0] signs_high;
+  logic        signs_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_signs_gate (
+    .clk       (clk),
+    .enable    (coef_start | lane_run),
+    .scan_en   (scan_en),
+    .gated_clk (signs_clk)
+  );
+
+  always_ff @(posedge signs_clk or negedge rst_n) begin
     if (!rst_n) begin
       signs_low  <= '0;
       signs_high <= '0;
@@ -207,6 +217,9 @@ module corr_ctrl
 
   assign sign_a = signs_low[0];
   assign sign_b = signs_high[0];
+
+  idle_signs_zero : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(coef_start | lane_run) |-> (signs_low == '0 && signs_high == '0));
 
   // channel and dwell of the results in the magnitude unit
   logic result_clk;

@@ -61,6 +61,7 @@ module corr_dwell
   sram_1p_256x16 u_ram (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .read  (dwell_read && !fresh),
     .write (dwell_write),
     .addr  (ram_addr),

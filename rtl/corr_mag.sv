@@ -3,21 +3,60 @@ module corr_mag #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     result_move,
   input  logic [1:0][SUM_BITS-1:0] result,
   output logic [15:0]              magnitude
 );
 
+  // The result chain moves only in cycles with result_move, so each stage loads only in the cycle
+  // after its input has changed. In every other cycle the word that it would load equals the one
+  // that it holds.
+  logic size_move;
+  logic magnitude_move;
+  logic size_clk;
+  logic magnitude_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_move      <= 1'b0;
+      magnitude_move <= 1'b0;
+    end else begin
+      size_move      <= result_move;
+      magnitude_move <= size_move;
+    end
+  end
+
+  clock_gate u_size_gate (
+    .clk       (clk),
+    .enable    (size_move),
+    .scan_en   (scan_en),
+    .gated_clk (size_clk)
+  );
+
+  clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .enable    (magnitude_move),
+    .scan_en   (scan_en),
+    .gated_clk (magnitude_clk)
+  );
+
   // sizes of the real and imaginary parts
   logic [SUM_BITS-1:0] size_re;
   logic [SUM_BITS-1:0] size_im;
+  logic [SUM_BITS-1:0] size_re_next;
+  logic [SUM_BITS-1:0] size_im_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign size_re_next = result[0][SUM_BITS-1] ? -result[0] : result[0];
+  assign size_im_next = result[1][SUM_BITS-1] ? -result[1] : result[1];
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
     if (!rst_n) begin
       size_re <= '0;
       size_im <= '0;
     end else begin
-      size_re <= result[0][SUM_BITS-1] ? -result[0] : result[0];
-      size_im <= result[1][SUM_BITS-1] ? -result[1] : result[1];
+      size_re <= size_re_next;
+      size_im <= size_im_next;
     end
   end
 
@@ -32,14 +71,31 @@ module corr_mag #(
   assign total    = (size_re >= size_im) ? re_first : im_first;
   assign scaled   = (SUM_BITS-11)'(total >> 12);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [15:0] magnitude_next;
+
+  assign magnitude_next = (|scaled[SUM_BITS-12:16]) ? 16'hFFFF : scaled[15:0];
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
-    end else if (|scaled[SUM_BITS-12:16]) begin
-      magnitude <= 16'hFFFF;
     end else begin
-      magnitude <= scaled[15:0];
+      magnitude <= magnitude_next;
     end
   end
+
+  // sign-off simulates from random state, so these checks wait until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  held_size_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !size_move |-> (size_re == size_re_next && size_im == size_im_next));
+
+  held_magnitude_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !magnitude_move |-> magnitude == magnitude_next);
 
 endmodule

@@ -4,6 +4,7 @@ module fft_multiply #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_re,
@@ -48,17 +49,49 @@ module fft_multiply #(
   );
 
   // operands
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic operand_load;
+  logic operand_clk;
+
+  assign operand_load = in_valid | step[1] | step[2] | step[3];
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (operand_load),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
       operand_w <= '0;
-    end else if (in_valid | step[1] | step[2] | step[3]) begin
+    end else begin
       operand_a <= (in_valid | step[2]) ? in_re : in_im;
       operand_w <= (in_valid | step[3]) ? w_re : w_im;
     end
   end
 
+  // The product loads only in the cycle after the operands have changed. In every other cycle the
+  // value that it would load equals the one that it holds.
+  logic operand_move;
+  logic product_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_move <= 1'b0;
+    end else begin
+      operand_move <= operand_load;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (operand_move),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
@@ -74,26 +107,66 @@ module fft_multiply #(
   assign sum_re = partial - product;
   assign sum_im = partial + product;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (step[2] | step[4]),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= '0;
-    end else if (step[2] | step[4]) begin
+    end else begin
       partial <= product + 32'sd8192;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic out_re_clk;
+  logic out_im_clk;
+
+  clock_gate u_out_re_gate (
+    .clk       (clk),
+    .enable    (step[3]),
+    .scan_en   (scan_en),
+    .gated_clk (out_re_clk)
+  );
+
+  clock_gate u_out_im_gate (
+    .clk       (clk),
+    .enable    (step[5]),
+    .scan_en   (scan_en),
+    .gated_clk (out_im_clk)
+  );
+
+  always_ff @(posedge out_re_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_re <= '0;
-      out_im <= '0;
     end else begin
-      if (step[3]) begin
-        out_re <= sum_re[31:14];
-      end
-      if (step[5]) begin
-        out_im <= sum_im[31:14];
-      end
+      out_re <= sum_re[31:14];
     end
   end
+
+  always_ff @(posedge out_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_im <= '0;
+    end else begin
+      out_im <= sum_im[31:14];
+    end
+  end
+
+  // sign-off simulates from random state, so this check waits until the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  held_product_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !operand_move |-> product == operand_a * operand_w);
 
 endmodule

@@ -148,6 +148,7 @@ module hopacq
   regs_core u_regs_core (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ctrl_in_reset (ctrl_in_reset),
     .ctrl_chz_en   (ctrl_chz_en),
     .req_toggle    (req_toggle),
@@ -254,6 +255,7 @@ module hopacq
   chz_reorder u_chz_reorder (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .clear       (chz_clear),
     .in_valid    (fft_valid),
     .in_i        (fft_i),
@@ -405,6 +407,7 @@ module hopacq
   hyp_metric u_hyp_metric (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .rpt_valid  (rpt_valid),
     .rpt_chan   (rpt_chan),
     .rpt_metric (rpt_metric),
@@ -415,6 +418,7 @@ module hopacq
   hyp_sweep u_hyp_sweep (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .init_active  (init_active),
     .dwell_tick   (dwell_tick),
     .chz_running  (chz_running),
@@ -443,6 +447,7 @@ module hopacq
   hyp_rank u_hyp_rank (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .accept_thr   (ctrl_accept_thr),
     .cand_valid   (cand_valid),
     .cand_first   (cand_first),
@@ -462,6 +467,7 @@ module hopacq
   hyp_seqtest u_hyp_seqtest (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .reject_thr   (ctrl_reject_thr),
     .sweep_clear  (sweep_clear),
     .cand_valid   (cand_valid),
@@ -481,6 +487,7 @@ module hopacq
   rt_out u_rt_out (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .cmd_valid (cmd_valid),
     .cmd_data  (cmd_data),
     .rt_valid  (rt_valid),

@@ -191,10 +191,12 @@ module hopacq_corr
   corr_mag #(
     .SUM_BITS (SUM_BITS)
   ) u_corr_mag (
-    .clk       (clk_core),
-    .rst_n     (part_rst_n),
-    .result    (chain[0]),
-    .magnitude (magnitude)
+    .clk         (clk_core),
+    .rst_n       (part_rst_n),
+    .scan_en     (scan_en),
+    .result_move (hold_load | hold_shift),
+    .result      (chain[0]),
+    .magnitude   (magnitude)
   );
 
   corr_cfar u_corr_cfar (

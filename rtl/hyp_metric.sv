@@ -3,6 +3,7 @@ module hyp_metric
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic [NUM_PARTITIONS-1:0]             rpt_valid,
   input  logic [NUM_PARTITIONS-1:0][3:0]        rpt_chan,
   input  logic [NUM_PARTITIONS-1:0][15:0]       rpt_metric,
@@ -32,10 +33,19 @@ module hyp_metric
 
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_partition
     for (genvar c = 0; c < CHANNELS_PER_PARTITION; c++) begin : g_entry
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (report_valid[p] && report_chan[p] == 4'(c)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
           metric[CHANNELS_PER_PARTITION*p + c] <= '0;
-        end else if (report_valid[p] && report_chan[p] == 4'(c)) begin
+        end else begin
           metric[CHANNELS_PER_PARTITION*p + c] <= report_metric[p];
         end
       end

@@ -3,6 +3,7 @@ module hyp_rank
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   input  logic [SCORE_BITS-1:0]                   accept_thr,
   input  logic                                    cand_valid,
   input  logic                                    cand_first,
@@ -173,7 +174,16 @@ module hyp_rank
   end
 
   // ranked list
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic list_clk;
+
+  clock_gate u_list_gate (
+    .clk       (clk),
+    .enable    (cand_valid),
+    .scan_en   (scan_en),
+    .gated_clk (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       list_used    <= '0;
       list_accept  <= '0;
@@ -181,7 +191,7 @@ module hyp_rank
       list_hop     <= '0;
       list_score   <= '0;
       list_next_ch <= '0;
-    end else if (cand_valid) begin
+    end else begin
       list_used    <= next_used;
       list_accept  <= next_accept;
       list_family  <= next_family;

@@ -3,6 +3,7 @@ module hyp_seqtest
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   input  logic [SCORE_BITS-1:0]                   reject_thr,
   input  logic                                    sweep_clear,
   input  logic                                    cand_valid,
@@ -77,11 +78,27 @@ module hyp_seqtest
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_rejected <= '0;
-      track_checked <= '0;
     end else begin
       for (int f = 0; f < NUM_FAMILIES; f++) begin
         cand_rejected[f] <= !at_least(cand_score[f], reject_level);
       end
+    end
+  end
+
+  // no hit without a candidate, so an idle track_checked stays zero
+  logic checked_clk;
+
+  clock_gate u_checked_gate (
+    .clk       (clk),
+    .enable    (cand_valid | (|track_checked)),
+    .scan_en   (scan_en),
+    .gated_clk (checked_clk)
+  );
+
+  always_ff @(posedge checked_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_checked <= '0;
+    end else begin
       track_checked <= track_hit;
     end
   end
@@ -103,7 +120,16 @@ module hyp_seqtest
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic eligible_clk;
+
+  clock_gate u_eligible_gate (
+    .clk       (clk),
+    .enable    (list_valid | (|eligible)),
+    .scan_en   (scan_en),
+    .gated_clk (eligible_clk)
+  );
+
+  always_ff @(posedge eligible_clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= '0;
     end else begin
@@ -153,17 +179,40 @@ module hyp_seqtest
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
-      cmd_data  <= '0;
     end else begin
       cmd_valid <= issue;
-      if (issue) begin
-        cmd_data <= {chosen_family, chosen_hop_next, chosen_next_ch, chosen_score};
-      end
+    end
+  end
+
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_data <= '0;
+    end else begin
+      cmd_data <= {chosen_family, chosen_hop_next, chosen_next_ch, chosen_score};
     end
   end
 
   // followed list
-  always_ff @(posedge clk or negedge rst_n) begin
+  // An entry changes only on a clear, a hit, a list end, an issue or a checked match.
+  logic track_clk;
+
+  clock_gate u_track_gate (
+    .clk       (clk),
+    .enable    (sweep_clear | cand_valid | list_valid | issue | (|track_checked)),
+    .scan_en   (scan_en),
+    .gated_clk (track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_valid   <= '0;
       track_matched <= '0;

@@ -3,6 +3,7 @@ module hyp_sweep
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   input  logic                                    init_active,
   input  logic                                    dwell_tick,
   input  logic                                    chz_running,
@@ -187,6 +188,7 @@ module hyp_sweep
   sram_2p_256x32 u_bank0 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (a_read[0]),
     .a_addr  (a_addr),
     .a_rdata (a_rdata[0]),
@@ -201,6 +203,7 @@ module hyp_sweep
   sram_2p_256x32 u_bank1 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (a_read[1]),
     .a_addr  (a_addr),
     .a_rdata (a_rdata[1]),
@@ -215,6 +218,7 @@ module hyp_sweep
   sram_2p_256x32 u_bank2 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (a_read[2]),
     .a_addr  (a_addr),
     .a_rdata (a_rdata[2]),
@@ -229,6 +233,7 @@ module hyp_sweep
   sram_2p_256x32 u_bank3 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (a_read[3]),
     .a_addr  (a_addr),
     .a_rdata (a_rdata[3]),
@@ -258,15 +263,40 @@ module hyp_sweep
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(dwell_tick && sweep_active));
 
   // transport to the engine
+  // A bank's read data changes two cycles after its read, so the words load only in the cycle after
+  // that. In every other cycle the value that they would load equals the one that they hold.
   logic [NUM_FAMILIES-1:0][31:0] word;
+  logic                          read_any_q;
+  logic                          word_move;
+  logic                          word_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_any_q <= 1'b0;
+      word_move  <= 1'b0;
+    end else begin
+      read_any_q <= |a_read;
+      word_move  <= read_any_q;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_move),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
     end else begin
       word <= a_rdata;
     end
   end
+
+  held_word_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !word_move |-> word == a_rdata);
 
   always_comb begin
     for (int f = 0; f < NUM_FAMILIES; f++) begin
@@ -276,13 +306,26 @@ module hyp_sweep
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_ack   <= 1'b0;
-      bank_rdata <= '0;
+      bank_ack <= 1'b0;
     end else begin
       bank_ack <= (window_grant & bank_write) | window_read[3];
-      if (window_read[3]) begin
-        bank_rdata <= word[bank_addr[9:8]];
-      end
+    end
+  end
+
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_read[3]),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_rdata <= '0;
+    end else begin
+      bank_rdata <= word[bank_addr[9:8]];
     end
   end
 

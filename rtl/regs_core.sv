@@ -6,6 +6,7 @@ module regs_core
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        scan_en,
 
   input  logic        ctrl_in_reset,
   input  logic        ctrl_chz_en,
@@ -73,10 +74,19 @@ module regs_core
   // initialization after reset
   logic [8:0] init_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk       (clk),
+    .enable    (init_count != READY_COUNT),
+    .scan_en   (scan_en),
+    .gated_clk (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_count <= '0;
-    end else if (init_count != READY_COUNT) begin
+    end else begin
       init_count <= init_count + 9'd1;
     end
   end
@@ -105,12 +115,21 @@ module regs_core
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (request_event),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_write <= 1'b0;
       command_address <= '0;
       command_data <= '0;
-    end else if (request_event) begin
+    end else begin
       command_write <= req_write;
       command_address <= req_addr[14:2];
       command_data <= req_wdata;
@@ -134,14 +153,21 @@ module regs_core
 
   assign count_pulse = {frame_dealt, retune_issued, dwell_tick, rt_drop, fe_drop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counters <= '0;
-    end else begin
-      for (int index = 0; index < NUM_COUNTERS; index++) begin
-        if (count_pulse[index]) begin
-          counters[index] <= counters[index] + 32'd1;
-        end
+  for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_counter
+    logic counter_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (count_pulse[index]),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counters[index] <= '0;
+      end else begin
+        counters[index] <= counters[index] + 32'd1;
       end
     end
   end

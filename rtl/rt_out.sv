@@ -1,6 +1,7 @@
 module rt_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cmd_valid,
   input  logic [31:0] cmd_data,
   output logic        rt_valid,
@@ -39,13 +40,30 @@ module rt_out (
   // evicted entry
   assign advance = pop | evict;
 
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && tail == 2'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[entry] <= '0;
+      end else begin
+        queue[entry] <= cmd_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
-      tail  <= '0;
+      tail <= '0;
     end else if (push) begin
-      queue[tail] <= cmd_data;
-      tail        <= tail + 2'd1;
+      tail <= tail + 2'd1;
     end
   end
 
@@ -74,10 +92,19 @@ module rt_out (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       rt_data <= '0;
-    end else if (pop) begin
+    end else begin
       rt_data <= queue[head];
     end
   end

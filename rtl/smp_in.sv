@@ -19,12 +19,20 @@ module smp_in (
 
   // initialization sweep
   logic [7:0] init_count;
+  logic       init_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_init_gate (
+    .clk       (clk),
+    .enable    (!init_done),
+    .scan_en   (scan_en),
+    .gated_clk (init_clk)
+  );
+
+  always_ff @(posedge init_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_count <= '0;
       init_done  <= 1'b0;
-    end else if (!init_done) begin
+    end else begin
       init_count <= init_count + 8'd1;
       init_done  <= (init_count == 8'd255);
     end
@@ -43,12 +51,21 @@ module smp_in (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic accept_clk;
+
+  clock_gate u_accept_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_chan <= '0;
       in_i    <= '0;
       in_q    <= '0;
-    end else if (accept) begin
+    end else begin
       in_chan <= smp_chan;
       in_i    <= smp_i;
       in_q    <= smp_q;
@@ -88,7 +105,16 @@ module smp_in (
   logic [1:0] fetch_bank;
   logic [1:0] tap_bank;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_start | read_active),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank   <= '0;
       read_row    <= '0;
@@ -97,7 +123,7 @@ module smp_in (
       read_bank   <= in_chan[1:0];
       read_row    <= in_chan[3:2];
       read_offset <= position[in_chan];
-    end else if (read_active) begin
+    end else begin
       read_offset <= read_offset + 6'd1;
     end
   end
@@ -150,6 +176,7 @@ module smp_in (
   sram_2p_256x32 u_bank0 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (bank_read[0]),
     .a_addr  (read_addr_a),
     .a_rdata (bank_rdata_a[0]),
@@ -164,6 +191,7 @@ module smp_in (
   sram_2p_256x32 u_bank1 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (bank_read[1]),
     .a_addr  (read_addr_a),
     .a_rdata (bank_rdata_a[1]),
@@ -178,6 +206,7 @@ module smp_in (
   sram_2p_256x32 u_bank2 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (bank_read[2]),
     .a_addr  (read_addr_a),
     .a_rdata (bank_rdata_a[2]),
@@ -192,6 +221,7 @@ module smp_in (
   sram_2p_256x32 u_bank3 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (bank_read[3]),
     .a_addr  (read_addr_a),
     .a_rdata (bank_rdata_a[3]),
@@ -204,7 +234,31 @@ module smp_in (
   );
 
   // taps for the lanes, from the bank read two cycles earlier
+  // The taps load only in cycles after a bank's read data or tap_bank has changed. In every other
+  // cycle the word that they would load equals the one that they hold, so their values are those
+  // of taps that load in every cycle.
+  logic read_active_q;
+  logic tap_move;
+  logic tap_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active_q <= 1'b0;
+      tap_move      <= 1'b0;
+    end else begin
+      read_active_q <= read_active;
+      tap_move      <= read_active_q | (fetch_bank != tap_bank);
+    end
+  end
+
+  clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (tap_move),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_a <= '0;
       tap_b <= '0;
@@ -213,5 +267,8 @@ module smp_in (
       tap_b <= bank_rdata_b[tap_bank];
     end
   end
+
+  held_taps_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !tap_move |-> (tap_a == bank_rdata_a[tap_bank] && tap_b == bank_rdata_b[tap_bank]));
 
 endmodule

@@ -1,6 +1,7 @@
 module sram_1p_256x16 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -40,10 +41,19 @@ module sram_1p_256x16 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_q),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else if (read_q) begin
+    end else begin
       rdata <= dout;
     end
   end

@@ -1,6 +1,7 @@
 module sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_read,
   input  logic [7:0]  a_addr,
   output logic [31:0] a_rdata,
@@ -66,18 +67,36 @@ module sram_2p_256x32 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic a_read_clk;
+
+  clock_gate u_a_read_gate (
+    .clk       (clk),
+    .enable    (a_read_q),
+    .scan_en   (scan_en),
+    .gated_clk (a_read_clk)
+  );
+
+  always_ff @(posedge a_read_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_rdata <= '0;
-    end else if (a_read_q) begin
+    end else begin
       a_rdata <= a_dout;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic b_read_clk;
+
+  clock_gate u_b_read_gate (
+    .clk       (clk),
+    .enable    (b_read_q),
+    .scan_en   (scan_en),
+    .gated_clk (b_read_clk)
+  );
+
+  always_ff @(posedge b_read_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_rdata <= '0;
-    end else if (b_read_q) begin
+    end else begin
       b_rdata <= b_dout;
     end
   end
