@@ -218,8 +218,16 @@ module corr_ctrl
   assign sign_a = signs_low[0];
   assign sign_b = signs_high[0];
 
-  idle_signs_zero : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    !(coef_start | lane_run) |-> (signs_low == '0 && signs_high == '0));
+  // A register behind a closed gate takes an asynchronous reset in simulation only on the reset's
+  // falling edge, so the checks of held values start after one.
+  logic reset_edge_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_edge_seen <= 1'b1;
+  end
+
+  idle_signs_zero : assert property (@(posedge clk) disable iff (!reset_edge_seen || rst_n !== 1'b1)
+    coef_start || lane_run || (signs_low == '0 && signs_high == '0));
 
   // channel and dwell of the results in the magnitude unit
   logic result_clk;

@@ -83,19 +83,18 @@ module corr_mag #(
     end
   end
 
-  // sign-off simulates from random state, so these checks wait until the reset has acted
-  logic reset_seen = 1'b0;
+  // A register behind a closed gate takes an asynchronous reset in simulation only on the reset's
+  // falling edge, so the checks of held values start after one.
+  logic reset_edge_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
+  always_ff @(negedge rst_n) begin
+    reset_edge_seen <= 1'b1;
   end
 
-  held_size_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    !size_move |-> (size_re == size_re_next && size_im == size_im_next));
+  held_size_current : assert property (@(posedge clk) disable iff (!reset_edge_seen || rst_n !== 1'b1)
+    size_move || (size_re == size_re_next && size_im == size_im_next));
 
-  held_magnitude_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    !magnitude_move |-> magnitude == magnitude_next);
+  held_magnitude_current : assert property (@(posedge clk) disable iff (!reset_edge_seen || rst_n !== 1'b1)
+    magnitude_move || magnitude == magnitude_next);
 
 endmodule

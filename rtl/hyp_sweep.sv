@@ -295,8 +295,16 @@ module hyp_sweep
     end
   end
 
-  held_word_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    !word_move |-> word == a_rdata);
+  // A register behind a closed gate takes an asynchronous reset in simulation only on the reset's
+  // falling edge, so the checks of held values start after one.
+  logic reset_edge_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_edge_seen <= 1'b1;
+  end
+
+  held_word_current : assert property (@(posedge clk) disable iff (!reset_edge_seen || rst_n !== 1'b1)
+    word_move || word == a_rdata);
 
   always_comb begin
     for (int f = 0; f < NUM_FAMILIES; f++) begin

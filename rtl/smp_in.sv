@@ -268,7 +268,15 @@ module smp_in (
     end
   end
 
-  held_taps_current : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    !tap_move |-> (tap_a == bank_rdata_a[tap_bank] && tap_b == bank_rdata_b[tap_bank]));
+  // A register behind a closed gate takes an asynchronous reset in simulation only on the reset's
+  // falling edge, so the checks of held values start after one.
+  logic reset_edge_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_edge_seen <= 1'b1;
+  end
+
+  held_taps_current : assert property (@(posedge clk) disable iff (!reset_edge_seen || rst_n !== 1'b1)
+    tap_move || (tap_a == bank_rdata_a[tap_bank] && tap_b == bank_rdata_b[tap_bank]));
 
 endmodule
