@@ -20,10 +20,7 @@ rtl_files = $(shell for file in $(design_json_$(1)) design.json; do \
     if [ -f $$file ]; then jq -r '.files[]' $$file; exit; fi; done; \
     echo rtl/hopacq_pkg.sv; ls rtl/*.sv | grep -vx rtl/hopacq_pkg.sv)
 
-# The top's layout is release 1.2's, rebuilt from the RTL of that release, and the metal-only change
-# brings it to the design's RTL. Synthesis of the design's RTL is only compared with the changed
-# netlist.
-synth_json_hopacq := designs/hopacq_base.json
+synth_json_hopacq := design.json
 synth_json_hopacq_corr := designs/hopacq_corr.json
 synth_rtl_files = $(shell jq -r '.files[]' $(synth_json_$(1)))
 
@@ -54,9 +51,6 @@ $(2)/1_synth.v $(2)/1_synth.stats &: $(2)/1_synth.sha256
 endef
 $(foreach level,hopacq_corr hopacq,$(eval $(call synth_rules,$(level),build/$(level),$(call synth_rtl_files,$(level)))))
 
-# the design's RTL at the top, for the equivalence of the changed netlist
-$(eval $(call synth_rules,hopacq,build/hopacq/eco,$(call rtl_files,hopacq)))
-
 .PHONY: synth cell-count eqcheck
 synth: build/$(LEVEL)/1_synth.v
 
@@ -72,6 +66,19 @@ EQ_STAGES ?= build/$(LEVEL)/1_synth.stages
 eqcheck: $(EQ_NETLIST)
 	LIB_FILES='$(call synth_libs,$(LEVEL))' RTL_FILES='$(call rtl_files,$(LEVEL))' BLACKBOXES='$(blackboxes_$(LEVEL))' \
 	THREADS=$(THREADS) tclsh tools/eqcheck/run.tcl $(LEVEL) $(EQ_NETLIST) $(EQ_STAGES) build/eq/$(LEVEL)
+
+# equivalence of one unit, synthesized alone, with its base copy:
+# $(call prove_unit,UNIT,DIR,RTL_FILES,BASE_FILES,MODE), each file list with the package first,
+# MODE replace (any power-up of the base) or reset (both from the reset)
+UNIT_LIBS := $(LIB_SLOW) $(foreach macro,$(sort $(SRAMS_hopacq) $(SRAMS_hopacq_corr)),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+UNIT_CLOCK_NS = $(shell jq -r '.clocks[] | select(.port == "clk_core") | .period_ns' design.json)
+UNIT_EQ_BUDGET_S := 1800
+UNIT_EQ_RESET_CYCLES := 1
+prove_unit = LIB_FILES='$(UNIT_LIBS)' LEF_FILES='$(TECH_LEF) $(CELL_LEF)' LAYER_RC=flow/tech/layer_rc.tcl \
+    DONT_USE_FILE=$(TECH_DIR)/dont_use_synth.txt TIE_FILE=$(TECH_DIR)/tie_cells.txt \
+    GATESYN_CACHE=$(abspath $(TECH_DIR))/gatesyn-cache CLOCK_PERIOD=$(UNIT_CLOCK_NS) BUDGET_S=$(UNIT_EQ_BUDGET_S) \
+    EQ_MODE=$(5) RESET_CYCLES=$(UNIT_EQ_RESET_CYCLES) \
+    RTL_FILES='$(3)' BASE_FILES='$(4)' THREADS=$(THREADS) tclsh tools/eqcheck/unit.tcl $(1) $(2)
 
 # tool-neutral name for the project's make targets
 .PHONY: equivalence
