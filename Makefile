@@ -10,9 +10,6 @@ SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_DIR_hopacq_corr ?= $(SIGNOFF_OUT)/hopacq_corr-final
 SIGNOFF_DIR_hopacq ?= $(SIGNOFF_OUT)/hopacq-final
-# the top's base layout, before its metal-only change, and sign-off's timing of it
-BASE_hopacq := 9_finish
-SIGNOFF_BASE_hopacq ?= $(SIGNOFF_OUT)/hopacq-base
 
 include tools/tools.mk
 include flow/flow.mk
@@ -21,10 +18,11 @@ include scripts/layout_checks.mk
 include scripts/views_checks.mk
 include scripts/kit_views.mk
 include tools/reset_x.mk
+include scripts/unit_equivalence.mk
 
 .PHONY: help FORCE cases check-cases test-model bench coverage mutants mutant-proofs test-mutant-proofs early route-all scan-shift-all \
         check-floorplan-all check-floorplan-final-all scan-chains-all test-scan-chains equivalence-all own-checks \
-        test-own-checks correlation-records signoff signoff-base ci
+        test-own-checks correlation-records power-tables signoff ci
 
 help:
 	@echo "make ci              what continuous integration runs"
@@ -36,10 +34,12 @@ help:
 	@echo "make mutant-proofs   proofs that the mutants which the benches let through change no output"
 	@echo "make synth LEVEL=L   synthesis of one level (hopacq_corr or hopacq)"
 	@echo "make place-all       both levels through placement, partition first"
-	@echo "make route-all       both levels to GDS, with the partition's routed views, and the top's metal-only change"
+	@echo "make route-all       both levels to GDS, with the partition's routed views"
 	@echo "make scan-shift-all  shift through every scan chain of both final netlists"
 	@echo "make early           sign-off constraint check on both placed levels"
 	@echo "make equivalence-all equivalence of both final netlists with the RTL"
+	@echo "make unit-equivalence  each clock-gated unit against its release 1.3 RTL (also base-rtl, check-base-rtl, test-unit-equivalence)"
+	@echo "make gate-proofs     proofs of the RTL's checks of held values behind clock gates (also test-gate-proofs)"
 	@echo "make cell-count      cell count and mean cell area of both levels"
 	@echo "make handoff         hand-off views of the block in build/handoff"
 	@echo "make kit-views       the flow platform's views that layout reads against the kit's own"
@@ -47,6 +47,7 @@ help:
 	@echo "make stage-margins   stage margins derived from the run history, current run against them"
 	@echo "make stage-history RUN=R  a signed-off run's stage and sign-off slack into runs/stage_slack.csv"
 	@echo "make correlation-records RUN=R  doc/correlation.rst from the correlation checks' results"
+	@echo "make power-tables RUN=R  doc/power_tables.rst, sign-off's power of both levels by unit"
 	@echo "make signoff         both levels from the sources to GDS, full sign-off, own checks"
 
 FORCE:
@@ -93,7 +94,6 @@ early: build/hopacq_corr/5_place.def build/hopacq/5_place.def
 route-all: place-all
 	$(MAKE) gds views LEVEL=hopacq_corr
 	$(MAKE) gds LEVEL=hopacq
-	$(MAKE) metal-eco build/hopacq/eco/1_synth.v
 
 check-floorplan-all: check-floorplan-hopacq_corr check-floorplan-hopacq
 
@@ -119,20 +119,31 @@ test-scan-chains:
 # the last netlist of the flow, scan held off
 equivalence-all:
 	$(MAKE) equivalence LEVEL=hopacq_corr EQ_NETLIST=build/hopacq_corr/$(FINAL_hopacq_corr).v
-	$(MAKE) equivalence LEVEL=hopacq EQ_NETLIST=build/hopacq/$(FINAL_hopacq).v EQ_STAGES=build/hopacq/eco/1_synth.stages
+	$(MAKE) equivalence LEVEL=hopacq EQ_NETLIST=build/hopacq/$(FINAL_hopacq).v
 
 # the project's own checks of what sign-off does not measure, on the routed levels and the
 # sign-off runs in $(SIGNOFF_DIR_hopacq_corr) and $(SIGNOFF_DIR_hopacq)
 own-checks: check-floorplan-all check-floorplan-final-all scan-chains-all scan-shift-all equivalence-all reset-x reset-x-netlist \
-        flat-timing slack-correlation rc-correlation ir-total stage-margins check-spares
+        flat-timing slack-correlation rc-correlation ir-total stage-margins check-spares check-base-rtl unit-equivalence gate-proofs
 
 # the correlation checks' figures for a recorded run, read from build/checks: make correlation-records RUN=R8
 correlation-records:
 	@test -n "$(RUN)" || { echo "name the run, for example RUN=R8"; exit 1; }
 	python3 scripts/correlation_records.py --run $(RUN) --build-dir $(BUILD_DIR) \
 	    --rc-dir $(LAYOUT_CHECKS) --slack-dir $(TIMING_CHECKS) \
-	    --level hopacq_corr $(SIGNOFF_DIR_hopacq_corr) --level hopacq $(SIGNOFF_BASE_hopacq) \
+	    --level hopacq_corr $(SIGNOFF_DIR_hopacq_corr) --level hopacq $(SIGNOFF_DIR_hopacq) \
 	    --target correlation-records --out doc/correlation.rst
+
+# where the power goes, by unit and kind, from sign-off's power check of a recorded run of both
+# levels: make power-tables RUN=R13 (release 1.3's tables came from R12's folders, with
+# POWER_BEFORE= POWER_OUT=doc/power_release_1_3.rst)
+POWER_BEFORE ?= R12=runs/power_R12.tsv
+POWER_OUT ?= doc/power_tables.rst
+power-tables:
+	@test -n "$(RUN)" || { echo "name the run, for example RUN=R13"; exit 1; }
+	python3 scripts/power_breakdown.py --run $(RUN) --target power-tables \
+	    --level hopacq_corr=$(SIGNOFF_DIR_hopacq_corr) --level hopacq=$(SIGNOFF_DIR_hopacq) \
+	    $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) --tsv runs/power_$(RUN).tsv --out $(POWER_OUT)
 
 test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-check-spares test-reset-x \
     test-mutant-proofs
@@ -142,13 +153,8 @@ SIGNOFF_ARGS ?=
 signoff: route-all handoff
 	$(SIGNOFF) run signoff/hopacq_corr.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq_corr) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/hopacq.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq) $(SIGNOFF_ARGS)
-	$(MAKE) signoff-base
 	$(MAKE) own-checks test-own-checks
 
-# Sign-off's timing of the top's base layout, release 1.2's, against which the correlation and
-# stage-margin checks measure the layout flow's estimates: the metal-only change is not estimated.
-signoff-base:
-	$(SIGNOFF) run signoff/hopacq.toml --only slack -D top_layout=$(BASE_hopacq) -j $(THREADS) --out $(SIGNOFF_BASE_hopacq)
-
 ci: test-model check-cases kit-views test-kit-views bench coverage mutants mutant-proofs route-all scan-chains-all scan-shift-all check-floorplan-all \
-    check-floorplan-final-all early equivalence-all reset-x test-own-checks
+    check-floorplan-final-all early equivalence-all reset-x test-own-checks unit-equivalence \
+    test-unit-equivalence gate-proofs test-gate-proofs

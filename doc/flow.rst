@@ -36,9 +36,9 @@ Command                                         Result
 ``make abstract``                               the placed partition's LEF and Liberty
 ``make views``                                  the routed partition's LEF and Liberty
 ``make place-all``                              both levels through placement, partition first
-``make route-all``                              both levels to GDS, partition first, then the top's
-                                                metal-only change
-``make metal-eco``                              the top's metal-only change on its final database
+``make route-all``                              both levels to GDS, partition first
+``make metal-eco``                              a metal-only change of the top on its final database,
+                                                by the table in ``flow/eco`` (not run by ``signoff``)
 ``make handoff``                                hand-off views of the block in ``build/handoff``
 ``make kit-views``                              the platform's views against the kit's own
 ``make kit-views-trial KIT_TRIAL=T``            both levels on the kit's own views (see Kit views)
@@ -168,7 +168,7 @@ each corner is appended.
      - ``8_eco.odb``
      - ``9_finish.odb``, ``9_finish.v``, ``9_finish.spef``
      - ``9_finish_setup.rpt``, ``9_finish_hold.rpt``, ``9_finish_skew.rpt``
-   * - ``10_metal_eco`` (top)
+   * - ``10_metal_eco`` (top, on demand)
      - ``metal-eco``
      - ``9_finish.odb``, ``flow/eco/rt_queue.tcl``
      - ``10_metal_eco.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -180,7 +180,7 @@ each corner is appended.
      - ``logs/abstract_CORNER.log``
    * - views
      - ``views``, ``views-LEVEL``
-     - the level's final database and SPEF (``10_metal_eco`` at the top)
+     - the level's final database and SPEF (``9_finish``)
      - ``views/LEVEL.lef``, ``views/LEVEL_CORNER.lib``
      - ``logs/views_CORNER.log``
    * - GDS

@@ -2,9 +2,9 @@ include flow/tech/tech.mk
 
 LEVEL ?= hopacq_corr
 LEVELS := hopacq_corr hopacq
-# each level's last stage: the top ends with the metal-only change on release 1.2's layout
+# each level's last stage
 FINAL_hopacq_corr := 9_finish
-FINAL_hopacq := 10_metal_eco
+FINAL_hopacq := 9_finish
 THREADS ?= 4
 BUILD_DIR ?= build
 # wire RC of each level's estimates, fitted to its own extraction
@@ -197,8 +197,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
-# The top's metal-only change: spares joined and the touched nets routed again on release 1.2's
-# routed database, every cell and the base layers kept.
+# A metal-only change of the top: spares joined and the touched nets routed again on the final
+# routed database, every cell and the base layers kept. The table that stands is release 1.3's
+# change of release 1.2's layout, kept as the example of the procedure; it fits no later layout.
 $(eval $(call corner_stage,hopacq,10_metal_eco,9_finish,flow/eco/rt_queue.tcl flow/scripts/route_capacity.tcl $(STAGE_HOOK_FILES)))
 
 $(BUILD_DIR)/hopacq/10_metal_eco.v $(BUILD_DIR)/hopacq/10_metal_eco.spef: $(BUILD_DIR)/hopacq/10_metal_eco.odb ;
@@ -308,6 +309,6 @@ doc/img/hopacq_metal_eco.png: $(BUILD_DIR)/hopacq/10_metal_eco.gds flow/scripts/
 	    -rd table_file=$(BUILD_DIR)/hopacq/reports/10_metal_eco_table.txt -rd margin_um=8 \
 	    -rd out_file=$@ -rd width=800 -rd height=600
 
-picture: doc/img/hopacq_gds.png doc/img/hopacq_metal_eco.png
+picture: doc/img/hopacq_gds.png
 
 .PHONY: picture

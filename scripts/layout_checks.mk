@@ -29,9 +29,9 @@ rc-correlation:
 # count, mix, tie-offs and reach of the spare cells
 # SPARES_BUILD_DIR can name another run's build folder, which is then only read.
 SPARES_BUILD_DIR ?= $(BUILD_DIR)
-# the top's spares that the metal-only change joined, as its table lists them
+# the spares that a metal-only change joined, as its table lists them (ECO_TABLE)
 SPARE_CHANGE_hopacq_corr :=
-SPARE_CHANGE_hopacq = $(SPARES_BUILD_DIR)/hopacq/reports/$(FINAL_hopacq)_table.txt
+SPARE_CHANGE_hopacq :=
 check-spares:
 	@test -n "$(PNR)" || { echo "PNR is not defined: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(LAYOUT_CHECKS)
@@ -63,7 +63,7 @@ ir-total:
 STAGE_HISTORY := runs/stage_slack.csv
 stage-margins:
 	python3 scripts/stage_margins.py check --history $(STAGE_HISTORY) --build-dir $(BUILD_DIR) \
-	    --partition-signoff $(SIGNOFF_DIR_hopacq_corr) --top-signoff $(SIGNOFF_BASE_hopacq) \
+	    --partition-signoff $(SIGNOFF_DIR_hopacq_corr) --top-signoff $(SIGNOFF_DIR_hopacq) \
 	    --target stage-margins --pending signoff/pending --out doc/stage_margins.rst
 
 # a signed-off run's stage and sign-off slack into the history, in place of its earlier rows:

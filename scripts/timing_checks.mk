@@ -58,11 +58,9 @@ flat-timing: $(flat_runs:%=flat-timing-%)
 	    --hold-bound $(FLAT_HOLD_BOUND) --pending signoff/pending --out $(TIMING_CHECKS)/flat_timing.txt
 
 # slack at global route against slack on sign-off's extraction
-# The top's estimate is that of its base layout, so sign-off's timing of the base is read there.
 CORRELATION_PATHS ?= 200
-SIGNOFF_BASE_hopacq ?= build/signoff/hopacq-base
 CORRELATION_SIGNOFF_hopacq_corr = $(SIGNOFF_DIR_hopacq_corr)
-CORRELATION_SIGNOFF_hopacq = $(SIGNOFF_BASE_hopacq)
+CORRELATION_SIGNOFF_hopacq = $(SIGNOFF_DIR_hopacq)
 CORRELATION_BOUND ?= 0.150
 
 define correlation_rules

@@ -5,22 +5,13 @@ related_clocks = [["clk_core", "clk_ctrl"]]
 # the partition's views from its routed database; a placed top is checked with -D partition=build/hopacq_corr/abstract
 [vars]
 partition = "build/hopacq_corr/views"
-# the top's layout: the metal-only change, or with -D top_layout=9_finish release 1.2's base
-top_layout = "10_metal_eco"
+# the top's final stage; a metal-only change adds a later one (integration notes, metal-only changes)
+top_layout = "9_finish"
 
-# The top is release 1.2's routed layout with a metal-only change of the retune queue: the final
-# netlist is compared with a synthesis of the design's RTL, the layout with that release's.
 [files]
-synth = "build/hopacq/eco/1_synth.v"
+synth = "build/hopacq/1_synth.v"
 def = "build/hopacq/$top_layout.def"
 gds = "build/hopacq/$top_layout.gds"
-
-[frozen]
-start = "build/hopacq/9_finish.def"
-keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-# the layers held: the change routes on Metal1 to TopMetal1 and the vias between them
-layers = ["TopVia2", "TopMetal2"]
-reason = "the change joins spare cells already placed in release 1.2 and routes the touched nets again below TopMetal2"
 
 [[mode]]
 name = "func"

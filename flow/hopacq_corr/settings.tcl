@@ -34,6 +34,9 @@ set port_buffer sg13g2_buf_2
 # own: a bound of 160 um between buffers took it from 8 to 18 levels and 2.5 ns of latency.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# Leaves drive eight pins, which the 8x buffer meets within the clock slew limit, so the 16x buffer
+# is left to the root, to spend less power in the tree's own buffers.
+set cts_root_only {sg13g2_buf_16}
 set sram_clock_levels 3
 
 # repair

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # tree
-clock_tree_synthesis -root_buf $tech_cts_root_buffer -buf_list $tech_cts_buffers \
+set cts_buffers [lmap cell $tech_cts_buffers { if {$cell in $cts_root_only} continue; set cell }]
+clock_tree_synthesis -root_buf $tech_cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
 # The tree can leave a small gated net without a buffer, which sign-off counts as a missing tree.

@@ -20,15 +20,24 @@ module rt_out (
   logic             push;
   logic             pop;
   logic             load;
+  logic             evict;
+  logic             advance;
 
   assign full  = count == 3'd4;
   assign empty = count == 3'd0;
-  assign push  = cmd_valid & ~full;
+  // every command is written at the tail; one that finds the queue full
+  // takes the oldest entry's place, unless that entry leaves in the same cycle
+  assign push  = cmd_valid;
+  assign evict = cmd_valid & full & ~pop;
 
   // rt_ready goes straight to the load and the pop, because a registered
   // ready would repeat or lose a command
   assign load = ~rt_valid | rt_ready;
   assign pop  = load & ~empty;
+  // the head moves past an entry that leaves and past one that is evicted;
+  // tail and head both wrap, so on a full queue the new command lands in the
+  // evicted entry
+  assign advance = pop | evict;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,7 +52,7 @@ module rt_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
-    end else if (pop) begin
+    end else if (advance) begin
       head <= head + 2'd1;
     end
   end
@@ -52,7 +61,7 @@ module rt_out (
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + 3'(push) - 3'(advance);
     end
   end
 
@@ -77,7 +86,7 @@ module rt_out (
     if (!rst_n) begin
       drop <= 1'b0;
     end else begin
-      drop <= cmd_valid & full;
+      drop <= evict;
     end
   end
 

@@ -1,0 +1,51 @@
+module sram_1p_64x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        read,
+  input  logic        write,
+  input  logic [5:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+  logic        read_q;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (read | write),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (6'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // read data registered at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= read;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else if (read_q) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
