@@ -187,3 +187,100 @@ scan inputs at 0, and ``rank_accept`` only under the sweep's own rule on
 ``dwell_tick``. ``fe_spacing`` now takes 3.9 s in the local runner, 1.7 s more
 than before, and sign-off's bench check gave 20.0 s of simulation for the twelve
 runs at the top (21.4 s in R7).
+
+Release 1.4
+-----------
+
+The clock gates of release 1.4 changed the mutants, and sign-off's mutant check
+of the gated RTL let five through that change no output. Each is proved
+equivalent by a harness of ``tests/formal``. Line numbers are those of the RTL
+committed at ``2fdc55e``, on which the check ran, before its six held-value
+assertions were rewritten without implications.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Change
+     - Proof
+   * - partition 15
+     - ``rtl/corr_ctrl.sv:234``, ``u_corr_ctrl.result_parity`` never reset
+     - ``result_parity``
+   * - top 8
+     - ``rtl/corr_dwell.sv:108``, ``u_corr3`` maximum
+       ``g_parity[1].g_chan[9].value`` never reset
+     - ``dwell_maxima``
+   * - top 20
+     - ``rtl/corr_mag.sv:20``, ``u_corr1.u_corr_mag.magnitude_move`` stuck at 1
+     - ``magnitude_move``
+   * - top 29
+     - ``rtl/sram_1p_256x32.sv:36``, ``u_chz_pfb.u_coef.read_q`` stuck at 1
+     - ``coef_read``
+   * - top 103, control logic
+     - ``rtl/hyp_sweep.sv:132``, ``init_active`` stuck at 0 in
+       ``window_grant``
+     - ``bank_window``
+
+``hyp_rank`` now clocks its ranked list through a gate on ``cand_valid``, so the
+mutant of ``rank_accept`` no longer exists and the proof was removed.
+``magnitude_move`` is new. It compares ``corr_mag`` with a copy whose magnitude
+gate is always open, fed by a result chain that loads with ``result_move``, and
+asserts the held-value rules of both stages so that k-induction closes.
+
+Every harness now reads ``clock_gate`` and runs in multiclock mode with the
+same clock block. The formal front end does not read the ``gclk`` attribute
+of that block (found while writing the gate proofs, ``make gate-proofs``), so
+the block never steps and the clock of these harnesses is a free input. That
+admits every waveform that a real clock has and more, so a pass still holds,
+but the assumption that the clock alternates does nothing here. ``bank_window`` read neither and did not
+elaborate. ``regs_core`` and ``hyp_sweep`` gained a ``scan_en`` input, which
+``coef_read`` and ``bank_window`` left unconnected, so the proof took it as a
+free input. In ``coef_read`` it opened the command gate of ``regs_core`` during
+a coefficient write, and PDR failed at step 530 with the trace below (steps of
+the global clock, two to a core cycle). The command registers reload
+``req_write`` as 0 without ``request_event``, the register block finishes the
+write as a read, and it takes the read data register at its reset value, while
+the every-cycle register holds the RAM model's output from before any read.
+``read_q`` stays 0 in the whole trace. Both harnesses now tie ``scan_en`` to 0
+like the other scan inputs, and the proof passes, so the failure lay in the
+harness and not in the RTL.
+
+::
+
+    step  scan_en  request_event  state      command_write  u_coef.write  coef_ack  coef_rdata  every_cycle
+     524  1        1              IDLE       0              0             0         00000000    00002000
+     525  0        0              START      1              1             0         00000000    00002000
+     526  1        0              START      1              1             0         00000000    00002000
+     527  0        0              UNIT_WAIT  0              0             0         00000000    00002000
+     530  0        0              UNIT_WAIT  0              0             1         00000000    00002000
+
+===============  ===========================================  ============  ==========
+Proof            Claim                                        Method        Time
+===============  ===========================================  ============  ==========
+dwell_maxima     maximum of parity 1, channel 9, neither      PDR           5 to 6 s
+                 reported nor merged before its first clear
+result_parity    no ``hold_load``, ``dwell_read`` or          PDR           1 s
+                 ``dwell_write`` before the first load
+coef_read        coefficient word equal in both registers     PDR           1 s
+                 whenever the filter or a register read
+                 takes it
+bank_window      no bank request pending while                PDR           17 to 23 s
+                 ``init_active`` is high
+magnitude_move   ``corr_mag`` and its copy with the           k-induction,  2 s
+                 magnitude gate always open give the same     depth 8
+                 magnitude
+===============  ===========================================  ============  ==========
+
+Times are those that ``make mutant-proofs`` prints, elaboration included, with
+one proof at a time, over three runs. A whole run took 27 to 33 s.
+
+``make test-mutant-proofs`` feeds each proof a design in which its claim is
+false, and each failed. The seven tests took 47 to 68 s over three runs, most of
+it (41 to 63 s) for the RAM whose output changes in idle cycles. The magnitude
+test opens the magnitude gate one cycle early, on ``size_move``, and requires
+the base case to find the two magnitudes apart, because a failed induction step
+alone would not show that the output changes. It failed at step 7. The two
+tests of ``rank_accept`` were removed with the proof.
+
+Sign-off does not read the proofs, so the five mutants remain survivors in its
+counts. The proofs hold with ``scan_en`` and ``scan_mode`` at 0.

@@ -4,6 +4,7 @@
 import argparse
 import subprocess
 import sys
+import time
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -25,14 +26,9 @@ class Proof:
     copies: list = field(default_factory=list)
 
 
-RANK_MUTANT = [
-    ("module hyp_rank", "module hyp_rank_mutant"),
-    ("      list_accept  <= '0;\n", ""),
-    ("      list_accept  <= next_accept;\n", ""),
-    ("  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      list_valid <= 1'b0;",
-     "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      list_accept <= '0;\n"
-     "    end else begin\n      list_accept <= next_accept;\n    end\n  end\n\n"
-     "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      list_valid <= 1'b0;"),
+MAGNITUDE_MUTANT = [
+    ("module corr_mag", "module corr_mag_mutant"),
+    ("    .enable    (magnitude_move),", "    .enable    (1'b1),"),
 ]
 
 PROOFS = [
@@ -44,10 +40,10 @@ PROOFS = [
     Proof("coef_read", "sram_1p_256x32 in chz_pfb: read_q stuck at 1",
           ["reset_sync", "clock_gate", "regs_core", "sram_1p_256x32", "sram_2p_256x32", "chz_pfb"], multiclock=True),
     Proof("bank_window", "hyp_sweep: init_active stuck at 0 in window_grant",
-          ["reset_sync", "regs_core", "sram_2p_256x32", "hyp_sweep"]),
-    Proof("rank_accept", "hyp_rank: list_accept loaded in every cycle, not with cand_valid",
-          ["reset_sync", "sram_2p_256x32", "hyp_sweep", "hyp_rank"], depth=4,
-          copies=[("hyp_rank", "hyp_rank_mutant", RANK_MUTANT)]),
+          ["reset_sync", "clock_gate", "regs_core", "sram_2p_256x32", "hyp_sweep"], multiclock=True),
+    Proof("magnitude_move", "corr_mag: magnitude_move stuck at 1 at the magnitude gate",
+          ["reset_sync", "clock_gate", "corr_mag"], multiclock=True, depth=8,
+          copies=[("corr_mag", "corr_mag_mutant", MAGNITUDE_MUTANT)]),
 ]
 
 
@@ -142,11 +138,13 @@ def main():
     for proof in PROOFS:
         if args.proofs and proof.name not in args.proofs:
             continue
+        start = time.monotonic()
         try:
             status, detail = run_proof(proof, args.out)
         except ProofError as error:
             status, detail = "ERROR", str(error)
-        print(f"{proof.name:14s} {status:8s}  {proof.mutant}")
+        seconds = time.monotonic() - start
+        print(f"{proof.name:14s} {status:8s} {seconds:5.0f} s  {proof.mutant}", flush=True)
         if status != "PASS":
             print(f"    {detail}")
             failed += 1

@@ -39,15 +39,16 @@ def test_bank_request_during_initialization(tmp_path):
     assert status(tmp_path, "bank_window", replace=replace) == "FAIL"
 
 
-def test_ranking_that_loads_every_cycle(tmp_path):
-    replace = {"hyp_rank_mutant": [("    end else if (cand_valid) begin\n      list_used    <= next_used;",
-                                    "    end else begin\n      list_used    <= next_used;")]}
-    assert status(tmp_path, "rank_accept", replace=replace) == "FAIL"
-
-
-def test_sweep_without_a_first_candidate(tmp_path):
-    replace = {"hyp_sweep": [("cand_first  <= stage[4] & ~stage[5] & ~clear_mode;", "cand_first  <= 1'b0;")]}
-    assert status(tmp_path, "rank_accept", replace=replace) == "UNPROVED"
+def test_magnitude_gate_a_cycle_early(tmp_path):
+    # The base case must find the two magnitudes apart, since a failed induction step or a failed
+    # helper invariant alone would not show that the output changes.
+    replace = {"corr_mag": [("    .enable    (magnitude_move),", "    .enable    (size_move),")]}
+    result, log = mutant_proofs.run_proof(PROOFS["magnitude_move"], tmp_path, replace=replace)
+    assert result == "FAIL", log
+    harness = (mutant_proofs.FORMAL / "magnitude_move.sv").read_text().splitlines()
+    claim = f"magnitude_move.sv:{harness.index('      assert (magnitude == magnitude_mutant);') + 1}."
+    failed = [line for line in Path(log).read_text().splitlines() if "failed assertion" in line and " step " in line]
+    assert any(claim in line for line in failed), log
 
 
 def test_changed_text_must_be_found(tmp_path):

@@ -22,6 +22,23 @@ module bank_window
   input  logic [NUM_FAMILIES-1:0][15:0]       rd_metric
 );
 
+  // clock
+  (* gclk *) logic step;
+  logic clk_last;
+  logic started = 1'b0;
+
+  always_ff @(posedge step) begin
+    clk_last <= clk;
+    started  <= 1'b1;
+  end
+
+  always_comb begin
+    if (started) begin
+      assume (clk != clk_last);
+    end
+  end
+
+  // design
   logic        core_rst_n;
   logic        init_active;
   logic        bank_req;
@@ -36,6 +53,7 @@ module bank_window
   regs_core u_regs_core (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (1'b0),
     .ctrl_in_reset (ctrl_in_reset),
     .ctrl_chz_en   (ctrl_chz_en),
     .req_toggle    (req_toggle),
@@ -75,6 +93,7 @@ module bank_window
   hyp_sweep u_sweep (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (1'b0),
     .init_active  (init_active),
     .dwell_tick   (dwell_tick),
     .chz_running  (chz_running),

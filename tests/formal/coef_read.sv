@@ -51,6 +51,7 @@ module coef_read
   regs_core u_regs_core (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (1'b0),
     .ctrl_in_reset (ctrl_in_reset),
     .ctrl_chz_en   (ctrl_chz_en),
     .req_toggle    (req_toggle),
