@@ -509,7 +509,7 @@ the west core edge. The 96 um column
 that they leave free at the east end carries the AXI4-Lite nets: all 114
 AXI4-Lite pins are on the north edge over that column, and their nets and
 repeaters run down it to the top's strip. The channels between partitions
-carry no nets. A strip of 632 um along the south edge holds the top's own
+hold no cells and no wires below TopMetal2. A strip of 632 um along the south edge holds the top's own
 logic in a central band between two rows of SRAMs. The north row (three 2P
 banks and the coefficient RAM) faces south, 10 um below the partitions. Each of
 its SRAMs stands between two partition pin clusters, so every cluster has an

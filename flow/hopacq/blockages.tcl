@@ -22,3 +22,17 @@ foreach {x0 x1} $edges {
         create_blockage -region [list $x0 $channel_y0 $x1 $core_y1] -soft
     }
 }
+
+# The channels themselves hold no cells and no wires below TopMetal2. Without this the router took
+# a configuration net from the north pins down a channel and repair put its repeaters there,
+# 822 um from the nearest spare cluster (first layout of release 1.4).
+foreach {x0 x1} [lrange $edges 2 end-2] {
+    if {$x1 - $x0 > 1.0} {
+        set channel [list $x0 $channel_y0 $x1 $core_y1]
+        create_blockage -region $channel
+        cut_rows_in $channel
+        foreach layer $keepout_layers {
+            create_obstruction -region $channel -layer $layer
+        }
+    }
+}
