@@ -429,8 +429,10 @@ Clock gating
 
 Registers that hold their value in most cycles are clocked through a gate.
 Release 1.4 added gates for power, and none of them changes the value of any
-register in any cycle, so every output is that of release 1.3. Two kinds are
-used.
+register in any cycle, so every output is that of release 1.3. Every gate is
+also open while its domain's reset is asserted, so that a simulation gives the
+gated registers their reset values even where the reset has no falling edge.
+Two kinds of gate are used.
 
 A gate on an enable that the register already had opens in exactly the cycles
 in which the register loaded before. These are the metric entries of

@@ -307,6 +307,7 @@ module chz_pfb (
 
   clock_gate u_out_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (acc_done),
     .scan_en   (scan_en),
     .gated_clk (out_clk)

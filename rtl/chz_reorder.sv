@@ -147,6 +147,7 @@ module chz_reorder
 
     clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (slot_deal && slot[1:0] == 2'(p)),
       .scan_en   (scan_en),
       .gated_clk (port_clk)

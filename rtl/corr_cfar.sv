@@ -46,6 +46,7 @@ module corr_cfar (
 
     clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (job_capture && (in_chan == 4'(c))),
       .scan_en   (scan_en),
       .gated_clk (energy_clk)
@@ -89,6 +90,7 @@ module corr_cfar (
 
   clock_gate u_pending_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (threshold_load),
     .scan_en   (scan_en),
     .gated_clk (pending_clk)
@@ -96,6 +98,7 @@ module corr_cfar (
 
   clock_gate u_active_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (coef_start),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
@@ -103,6 +106,7 @@ module corr_cfar (
 
   clock_gate u_threshold_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (tag_move),
     .scan_en   (scan_en),
     .gated_clk (threshold_clk)

@@ -60,6 +60,7 @@ module corr_cfg (
   for (genvar r = 0; r < 4; r++) begin : g_shadow_gate
     clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (shadow_write[r]),
       .scan_en   (scan_en),
       .gated_clk (shadow_clk[r])
@@ -106,6 +107,7 @@ module corr_cfg (
 
   clock_gate u_applied_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (apply),
     .scan_en   (scan_en),
     .gated_clk (applied_clk)
@@ -131,6 +133,7 @@ module corr_cfg (
 
   clock_gate u_corrs_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (corr_done),
     .scan_en   (scan_en),
     .gated_clk (corrs_clk)
@@ -138,6 +141,7 @@ module corr_cfg (
 
   clock_gate u_dwells_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (dwell_end),
     .scan_en   (scan_en),
     .gated_clk (dwells_clk)

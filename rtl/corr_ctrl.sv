@@ -143,6 +143,7 @@ module corr_ctrl
 
   clock_gate u_arrival_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (job_capture),
     .scan_en   (scan_en),
     .gated_clk (arrival_clk)
@@ -171,6 +172,7 @@ module corr_ctrl
 
   clock_gate u_lane_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (coef_start),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
@@ -197,6 +199,7 @@ module corr_ctrl
 
   clock_gate u_signs_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (coef_start | lane_run),
     .scan_en   (scan_en),
     .gated_clk (signs_clk)
@@ -234,6 +237,7 @@ module corr_ctrl
 
   clock_gate u_result_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (tag_move),
     .scan_en   (scan_en),
     .gated_clk (result_clk)

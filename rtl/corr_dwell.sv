@@ -98,6 +98,7 @@ module corr_dwell
 
       clock_gate u_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (clear || (dwell_write && (result_parity == 1'(p)) && (result_chan == 4'(c)))),
         .scan_en   (scan_en),
         .gated_clk (maximum_clk)

@@ -33,6 +33,7 @@ module corr_lane
 
   clock_gate u_lane_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (lane_run),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
@@ -147,6 +148,7 @@ module corr_lane
 
   clock_gate u_hold_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (hold_load | hold_shift),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)

@@ -29,6 +29,7 @@ module corr_mag #(
 
   clock_gate u_size_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (size_move),
     .scan_en   (scan_en),
     .gated_clk (size_clk)
@@ -36,6 +37,7 @@ module corr_mag #(
 
   clock_gate u_magnitude_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (magnitude_move),
     .scan_en   (scan_en),
     .gated_clk (magnitude_clk)

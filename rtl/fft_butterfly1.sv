@@ -64,6 +64,7 @@ module fft_butterfly1 #(
   // delay line and output move only with a sample
   clock_gate u_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (in_valid),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)

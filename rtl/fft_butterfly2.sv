@@ -66,6 +66,7 @@ module fft_butterfly2 #(
 
   clock_gate u_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (in_valid),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)

@@ -56,6 +56,7 @@ module fft_multiply #(
 
   clock_gate u_operand_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (operand_load),
     .scan_en   (scan_en),
     .gated_clk (operand_clk)
@@ -86,6 +87,7 @@ module fft_multiply #(
 
   clock_gate u_product_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (operand_move),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
@@ -111,6 +113,7 @@ module fft_multiply #(
 
   clock_gate u_partial_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (step[2] | step[4]),
     .scan_en   (scan_en),
     .gated_clk (partial_clk)
@@ -129,6 +132,7 @@ module fft_multiply #(
 
   clock_gate u_out_re_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (step[3]),
     .scan_en   (scan_en),
     .gated_clk (out_re_clk)
@@ -136,6 +140,7 @@ module fft_multiply #(
 
   clock_gate u_out_im_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (step[5]),
     .scan_en   (scan_en),
     .gated_clk (out_im_clk)

@@ -37,6 +37,7 @@ module hyp_metric
 
       clock_gate u_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (report_valid[p] && report_chan[p] == 4'(c)),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)

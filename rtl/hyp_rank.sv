@@ -178,6 +178,7 @@ module hyp_rank
 
   clock_gate u_list_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (cand_valid),
     .scan_en   (scan_en),
     .gated_clk (list_clk)

@@ -90,6 +90,7 @@ module hyp_seqtest
 
   clock_gate u_checked_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (cand_valid | (|track_checked)),
     .scan_en   (scan_en),
     .gated_clk (checked_clk)
@@ -124,6 +125,7 @@ module hyp_seqtest
 
   clock_gate u_eligible_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (list_valid | (|eligible)),
     .scan_en   (scan_en),
     .gated_clk (eligible_clk)
@@ -188,6 +190,7 @@ module hyp_seqtest
 
   clock_gate u_command_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (issue),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
@@ -207,6 +210,7 @@ module hyp_seqtest
 
   clock_gate u_track_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sweep_clear | cand_valid | list_valid | issue | (|track_checked)),
     .scan_en   (scan_en),
     .gated_clk (track_clk)

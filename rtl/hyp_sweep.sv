@@ -282,6 +282,7 @@ module hyp_sweep
 
   clock_gate u_word_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (word_move),
     .scan_en   (scan_en),
     .gated_clk (word_clk)
@@ -324,6 +325,7 @@ module hyp_sweep
 
   clock_gate u_window_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (window_read[3]),
     .scan_en   (scan_en),
     .gated_clk (window_clk)

@@ -78,6 +78,7 @@ module regs_core
 
   clock_gate u_init_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (init_count != READY_COUNT),
     .scan_en   (scan_en),
     .gated_clk (init_clk)
@@ -119,6 +120,7 @@ module regs_core
 
   clock_gate u_command_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (request_event),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
@@ -158,6 +160,7 @@ module regs_core
 
     clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (count_pulse[index]),
       .scan_en   (scan_en),
       .gated_clk (counter_clk)

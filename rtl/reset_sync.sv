@@ -7,10 +7,7 @@ module reset_sync #(
   output logic rst_out_n
 );
 
-  // The stages start inactive in simulation, so that the first assertion of the domain's reset is
-  // an edge: a simulator applies an asynchronous reset to a register behind a closed clock gate
-  // only on its edge, where silicon applies it at the level. Cells hold no start value.
-  logic [STAGES-1:0] stage = '1;
+  logic [STAGES-1:0] stage;
 
   // assertion and release both pass through the chain, so every reset edge
   // inside the domain is launched by its own clock and is timed

@@ -45,6 +45,7 @@ module rt_out (
 
     clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (push && tail == 2'(entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
@@ -96,6 +97,7 @@ module rt_out (
 
   clock_gate u_data_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (pop),
     .scan_en   (scan_en),
     .gated_clk (data_clk)

@@ -23,6 +23,7 @@ module smp_in (
 
   clock_gate u_init_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (!init_done),
     .scan_en   (scan_en),
     .gated_clk (init_clk)
@@ -55,6 +56,7 @@ module smp_in (
 
   clock_gate u_accept_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (accept),
     .scan_en   (scan_en),
     .gated_clk (accept_clk)
@@ -80,6 +82,7 @@ module smp_in (
 
     clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (in_valid && (in_chan == 4'(c))),
       .scan_en   (scan_en),
       .gated_clk (position_clk)
@@ -109,6 +112,7 @@ module smp_in (
 
   clock_gate u_read_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (read_start | read_active),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
@@ -253,6 +257,7 @@ module smp_in (
 
   clock_gate u_tap_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (tap_move),
     .scan_en   (scan_en),
     .gated_clk (tap_clk)

@@ -45,6 +45,7 @@ module sram_1p_64x64 (
 
   clock_gate u_read_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (read_q),
     .scan_en   (scan_en),
     .gated_clk (read_clk)

@@ -71,6 +71,7 @@ module sram_2p_256x32 (
 
   clock_gate u_a_read_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (a_read_q),
     .scan_en   (scan_en),
     .gated_clk (a_read_clk)
@@ -88,6 +89,7 @@ module sram_2p_256x32 (
 
   clock_gate u_b_read_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (b_read_q),
     .scan_en   (scan_en),
     .gated_clk (b_read_clk)
