@@ -114,7 +114,16 @@ if {$tie_scan_en} {
     }
 }
 set constants {}
-if {[dict exists $ports scan_en] && [dict exists $base_ports scan_en]} { set constants "scan_en: 0" }
+if {[dict exists $ports scan_en] && [dict exists $base_ports scan_en]} { lappend constants "scan_en: 0" }
+
+# The resets are held inactive, after the reset cycles in mode reset: a gate also opens while its
+# reset is asserted, which changes no register, since the reset holds them all, but which the
+# comparison of next states reads as a difference. The reset values are proved by the level's own
+# equivalence.
+if {$mode eq "replace"} {
+    foreach reset $resets { lappend constants "$reset: 1" }
+}
+set constants [join $constants ", "]
 
 # an x that the reference leaves may take any value where the findings show one
 set golden_x free
