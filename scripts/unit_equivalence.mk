@@ -5,7 +5,9 @@ GATED_UNITS := chz_pfb chz_reorder corr_cfar corr_cfg corr_dwell corr_lane fft_b
 
 # Units whose gated stages load only after their source changed. Their registers equal release
 # 1.3's in every state reachable from reset, so they are proved from reset.
-SEQUENTIAL_UNITS := corr_mag hyp_sweep smp_in
+SEQUENTIAL_UNITS := corr_mag hyp_sweep
+# smp_in was proved so before its gates took the reset term; since then the tool finds no relation
+# between its registers (exit 2), so its taps rest on make gate-proofs (held_taps_current).
 
 # corr_mag's result_move is driven by hopacq_corr, so the unit is proved inside a wrapper that
 # drives it as the partition does, with the reference's own wrapper
@@ -21,10 +23,10 @@ proved_units = $(GATED_UNITS) $(SEQUENTIAL_UNITS)
 # copies in rtl/base: the proved units and any other copy held there
 base_units = $(sort $(proved_units) $(basename $(notdir $(wildcard $(BASE_RTL)/*.sv))))
 
-# the design's RTL, and the same with the proved units' base copies in place, package first
+# the design's RTL, and the same with every base copy in place (the clock gate wrapper's too), package first
 UNIT_RTL_FILES = rtl/hopacq_pkg.sv $(filter-out rtl/hopacq_pkg.sv,$(wildcard rtl/*.sv))
-UNIT_BASE_FILES = rtl/hopacq_pkg.sv $(proved_units:%=$(BASE_RTL)/%.sv) \
-    $(filter-out rtl/hopacq_pkg.sv $(proved_units:%=rtl/%.sv),$(wildcard rtl/*.sv))
+UNIT_BASE_FILES = rtl/hopacq_pkg.sv $(base_units:%=$(BASE_RTL)/%.sv) \
+    $(filter-out rtl/hopacq_pkg.sv $(base_units:%=rtl/%.sv),$(wildcard rtl/*.sv))
 
 # top, RTL and reference files of one unit, with its wrapper where it has one
 unit_top = $(or $(UNIT_WRAPPER_$(1)),$(1))
@@ -75,7 +77,8 @@ unit-equivalence: $(TECH_LISTS)
 # The check has to find a gate enable that lost one of its terms, in each mode: UNIT_MUTANT's
 # in mode replace, and in mode reset a held stage of SEQUENTIAL_MUTANT that misses a source change.
 UNIT_MUTANT := hyp_metric
-SEQUENTIAL_MUTANT := smp_in
+SEQUENTIAL_MUTANT := hyp_sweep
+SEQUENTIAL_PATCH := hyp_sweep_word_move.patch
 UNIT_MUTANT_DIR := $(UNIT_EQ_DIR)/mutant
 mutant_files = $(patsubst rtl/$(1).sv,$(UNIT_MUTANT_DIR)/rtl/$(1).sv,$(UNIT_RTL_FILES))
 prove_mutant = rm -rf $(UNIT_MUTANT_DIR)/$(1) && mkdir -p $(UNIT_MUTANT_DIR)/rtl && cp rtl/$(1).sv $(UNIT_MUTANT_DIR)/rtl/ && \
@@ -91,7 +94,7 @@ test-unit-equivalence: $(TECH_LISTS)
 	@rm -rf $(UNIT_MUTANT_DIR); \
 	failed=0; \
 	$(call prove_mutant,$(UNIT_MUTANT),$(UNIT_MUTANT)_enable.patch,replace) \
-	$(call prove_mutant,$(SEQUENTIAL_MUTANT),$(SEQUENTIAL_MUTANT)_tap_move.patch,reset) \
+	$(call prove_mutant,$(SEQUENTIAL_MUTANT),$(SEQUENTIAL_PATCH),reset) \
 	exit $$failed
 
 # held-value assertions of the gated stages, proved from reset
