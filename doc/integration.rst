@@ -160,10 +160,11 @@ Spare cells
 
 Both levels hold clusters of spare cells for fixes that change metal and via
 layers alone, so every partition instance carries its own. The mix, grid and
-tie-offs are given in the specification (Spare cells). In R11 the partition
-holds 33 clusters (429 spare cells, 1.52% of its placed cells) and the top 69
-(897, 1.80%), and no logic cell of either level is more than 140.1 um from a
-cluster centre. The clusters are tabled under Spare cells below.
+tie-offs are given in the specification (Spare cells). In R13 the partition
+holds 32 clusters (416 spare cells, 1.50% of its placed cells) and the top 56
+(728, 1.64%), and no logic cell of either level is more than 139.9 um from a
+cluster centre. The top had 69 clusters in R11 and 70 on the first release 1.4
+layout, and 56 once the rows in the channels between the partitions were cut. The clusters are tabled under Spare cells below.
 ``make check-spares`` checks each level's finished layout for the mix and
 count, the tie-offs, open outputs, scan exclusion and that distance.
 
@@ -184,8 +185,78 @@ the domain's synchronized reset net, where the new register needs a reset.
 and is not tested by scan. After any such change the level is extracted and
 timed again and signed off like the original layout.
 
+Power at the workload
+---------------------
+
+Sign-off's ``power`` check runs the locked bench's ``workload`` test on each
+level's final netlist, annotates the activity of every pin, and computes the
+power with the extracted parasitics at the typical corner in the functional
+mode, for the whole run of 138,058 core cycles. Glitches are not counted. The
+top's ``power_mw`` is the block's power: sign-off counts each partition
+instance at the ``power_mw`` of the partition's own run, which it adds to
+``macro_power_mw``, and lists the instances at zero in ``power/instances.tsv``.
+The partition's Liberty views carry no power tables, so nothing of the
+partitions is counted twice.
+
+``make power-tables RUN=R`` (``scripts/power_breakdown.py``) sums the check's
+``power/instances.tsv`` of both levels by unit and kind. Registers and cells
+that synthesis named keep their unit. A logic cell belongs to the unit of the
+nearest register or memory input that it feeds, and a buffer, inverter or gate
+on a clock net to the clock tree: the root tree, or the subtree of the unit
+whose gate drives it. The activity columns are the workload's: the share of
+cycles in which a unit's register clock pins toggle and its outputs change,
+and each SRAM port's share of cycles with its enables high.
+
+In release 1.3 (run R12, tables in :doc:`power_release_1_3`), the partition
+drew 22.70 mW and the block 134.83 mW, of which 90.79 mW were the four
+partitions and 44.03 mW the top's own cells and SRAMs. The largest items, and
+what the workload shows of them:
+
+- The four partitions, 22.70 mW each. In each, the three correlation lanes
+  drew 12.27 mW with their gated clock subtrees: their multipliers and accumulators work in every cycle of a
+  correlation, and ``lane_run`` is high in 53% of the cycles, which is the
+  share that the traffic needs. The root clock tree drew 3.25 mW, and the
+  history banks' read-data registers (4 x 0.42 mW), ``corr_mag`` (0.45 mW) and
+  the taps of ``smp_in`` were clocked in every cycle while their data changed
+  in 2% to 17% of them.
+- The top's root clock tree, 10.73 mW in 681 buffers. It clocked 3,869 of the
+  top's 6,493 registers and latches in every cycle.
+- ``hyp_metric``'s registers, 7.36 mW. Its 1,024 metric bits load at a
+  report, 64 times in a dwell of about 23,000 cycles, but were clocked in every
+  cycle (data activity 0.0001).
+- ``hyp_sweep`` (3.54 mW), ``hyp_rank`` (2.21 mW) and ``hyp_seqtest``
+  (1.12 mW). The hypothesis engine works for a few hundred cycles after each
+  dwell end, under 2% of the cycles, and its registers were clocked in every
+  cycle.
+- ``regs_core``'s registers, 1.65 mW: five 32-bit counters and the command
+  registers, which change on events and register accesses only.
+- ``chz_pfb``'s registers and logic, 1.85 and 1.64 mW. The filter works on
+  every accepted sample (clock 0.88, data 0.25): this is the function's own
+  work.
+- ``rt_out`` (1.09 mW) and ``chz_reorder`` (0.89 mW): the retune queue and the
+  partition ports, loaded on a command or a dealt sample.
+
+Every SRAM is enabled only on the accesses that the function needs. A history
+bank's port A is enabled in 17.8% of the cycles, which is the 32 taps of each
+correlation of its four channels at the workload's traffic, and port B in 18.6%,
+those reads and one write a sample. The filter's coefficient RAM reads four
+words a sample (36.0%), its delay RAMs seven taps a sample (31.3% each), and
+each reorder buffer writes and reads each word of a frame once (8.9%). No SRAM
+enable was changed for power.
+
+Release 1.4 gates every register group that holds in most cycles
+(specification, Clock gating), without changing the value of any register in
+any cycle, and builds the clock trees with the 16x buffer at the root only.
+The tables of the recorded run and its changes by unit against R12 are in
+:doc:`power_tables`; the README gives the totals.
+
 Metal-only change of release 1.3
 --------------------------------
+
+This section records the metal-only change of release 1.3, which stands as
+the procedure for the next one. From release 1.4 on, the top is implemented
+from its RTL again, with the queue rule in it, and ``make signoff`` runs no
+metal-only stage; release 1.3's layouts are rebuilt from its commit.
 
 Release 1.3 changes the retune queue's rule for a command that finds the
 queue full (specification, Retune link) on release 1.2's routed top layout.
@@ -228,12 +299,22 @@ The stage destroys the wires of the 18 nets that the change touches (the
 five new ones, nine logic nets that lost or gained a pin, and the cluster's
 four tie nets, which lost or gained a branch) and routes them again on Metal1 to TopMetal1, with
 their vias. No other net's wiring changed, and the router and its antenna
-check found no violation. Sign-off's ``frozen`` check compares the final
-layout with release 1.2's final DEF.
+check found no violation. Sign-off's ``frozen`` check compared the final
+layout with release 1.2's final DEF, by the ``[frozen]`` section of release
+1.3's top configuration. Its figures stand in the record of run R12, because
+``--record`` keeps a run's main figures only, as sign-off's help says. A
+metal-only change restores that section, with the new change's layers and
+start layout, and its record keeps the frozen figures the same way.
 
-The cost in timing and the spares left are given in the README's results and
-in the Spare cells table below, where cluster ``c36`` has 8 spares left and
-every other cluster its 13.
+In release 1.3 the change cost the ``rt_ready`` path into the output register
+57 ps of setup (+0.779 ns against +0.836 ns), and cluster ``c36`` had 8 spares
+left, every other cluster its 13 (``runs/r12_metal_eco.rst``). The zoom below
+shows the change in run R12: the wires of the 18 nets that it routed again in
+red, the five joined spares in blue.
+
+.. image:: img/hopacq_metal_eco.png
+   :width: 480
+   :alt: zoom on the metal-only change: touched nets in red, joined spares in blue
 
 Generated tables
 ----------------

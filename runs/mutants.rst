@@ -193,9 +193,9 @@ Release 1.4
 
 The clock gates of release 1.4 changed the mutants, and sign-off's mutant check
 of the gated RTL let five through that change no output. Each is proved
-equivalent by a harness of ``tests/formal``. Line numbers are those of the RTL
-committed at ``2fdc55e``, on which the check ran, before its six held-value
-assertions were rewritten without implications.
+equivalent by a harness of ``tests/formal``. Numbers and lines are those of
+R13's recorded runs (commit ``8566b1f``); the check of commit ``2fdc55e`` drew
+the same five, numbered 15, 8, 20, 29 and 103.
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +204,10 @@ assertions were rewritten without implications.
      - Change
      - Proof
    * - partition 15
-     - ``rtl/corr_ctrl.sv:234``, ``u_corr_ctrl.result_parity`` never reset
+     - ``rtl/corr_ctrl.sv:246``, ``u_corr_ctrl.result_parity`` never reset
      - ``result_parity``
    * - top 8
-     - ``rtl/corr_dwell.sv:108``, ``u_corr3`` maximum
+     - ``rtl/corr_dwell.sv:109``, ``u_corr3`` maximum
        ``g_parity[1].g_chan[9].value`` never reset
      - ``dwell_maxima``
    * - top 20
@@ -216,7 +216,7 @@ assertions were rewritten without implications.
    * - top 29
      - ``rtl/sram_1p_256x32.sv:36``, ``u_chz_pfb.u_coef.read_q`` stuck at 1
      - ``coef_read``
-   * - top 103, control logic
+   * - top 104, control logic
      - ``rtl/hyp_sweep.sv:132``, ``init_active`` stuck at 0 in
        ``window_grant``
      - ``bank_window``

@@ -28,18 +28,14 @@ registers in release 1.2's final netlist. ``push``, ``pop`` and
 count and head gates ``advance = pop | (cmd_valid & full)`` in place of
 ``pop``, turns the gate that formed ``push`` into an inverter of
 ``cmd_valid`` by tying its ``~full`` input high, and puts a multiplexer in
-front of the drop register's buffer that gives 0 when ``pop`` is high. Before
-any layout, a gate-level evaluation of the changed netlist (a script kept
-outside the project) compared every next state of ``rt_out``'s registers
-with the new rule for all control states and over random data.
+front of the drop register's buffer that gives 0 when ``pop`` is high.
 
 The first version moved the head's two gates that read ``pop`` onto
 ``advance``. Sign-off's ``equiv`` and ``rtl`` checks found 32 registers whose
 next state differed (``u_rt_out.rt_data[*]``): those two gates also decode the
 output register's read address, which must keep ``pop``. The landed version
 leaves them on ``pop`` and gives the head two spare nand2 of its own (five
-spares in all). The same evaluation, run on both versions, flags the first in
-``rt_data`` and passes the second.
+spares in all), and sign-off's ``equiv`` and ``rtl`` pass on it.
 
 =========================  ==========================  ==========================
 Item                       First version               Landed version
