@@ -47,3 +47,13 @@ R11,hopacq,1dd35ec,6_cts,0.407,0.35196
 R11,hopacq,1dd35ec,7_groute,0.269,0.35196
 R11,hopacq,1dd35ec,8_droute,0.344,0.35196
 R11,hopacq,1dd35ec,8_eco,0.344,0.35196
+R13,hopacq_corr,b6adb26,5_place,0.288,0.22068
+R13,hopacq_corr,b6adb26,6_cts,0.472,0.22068
+R13,hopacq_corr,b6adb26,7_groute,0.224,0.22068
+R13,hopacq_corr,b6adb26,8_droute,0.268,0.22068
+R13,hopacq_corr,b6adb26,8_eco,0.268,0.22068
+R13,hopacq,b6adb26,5_place,0.426,0.42868
+R13,hopacq,b6adb26,6_cts,0.699,0.42868
+R13,hopacq,b6adb26,7_groute,0.688,0.42868
+R13,hopacq,b6adb26,8_droute,0.457,0.42868
+R13,hopacq,b6adb26,8_eco,0.457,0.42868
