@@ -350,6 +350,28 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 421,260 and 820,717
      - :doc:`release_1_3`
+   * - R13
+     - hopacq_corr
+     - 456fe4e
+     - clock-gated RTL, GDS, full sign-off, recorded
+     - +0.268 (flow), +0.221 (sign-off)
+     - 0.00
+     - +0.068 (sign-off)
+     - no router violation
+     - 0
+     - 412,792
+     - :doc:`r13_power`
+   * - R13
+     - hopacq
+     - 456fe4e
+     - clock-gated RTL, channels blocked, GDS, full sign-off, recorded
+     - +0.457 (flow), +0.429 (sign-off)
+     - 0.00
+     - +0.074 (sign-off)
+     - no router violation
+     - 0
+     - 784,616
+     - :doc:`r13_power`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
@@ -359,4 +381,7 @@ The stage and sign-off setup slack of every recorded run are kept in
 stage margins of the integration notes are derived (section Stage margins).
 
 The mutants that R7's sign-off let through, and the bench runs and proofs that
-now answer them, are recorded in :doc:`mutants`.
+now answer them, are recorded in :doc:`mutants`, with release 1.4's survivors.
+The power of R12 and R13 by unit is generated into the integration notes
+(``make power-tables``), with the items in ``power_R12.tsv`` and
+``power_R13.tsv``.
