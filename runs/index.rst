@@ -372,6 +372,17 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 784,616
      - :doc:`r13_power`
+   * - release 1.4
+     - both
+     - 84284e4
+     - clean clone beside the locked limits, make signoff, full sign-off of both levels, own checks
+     - +0.221 (partition), +0.429 (top), sign-off
+     - 0.00
+     - +0.068 (partition), +0.074 (top)
+     - as R13
+     - 0
+     - 412,792 and 784,616
+     - :doc:`release_1_4`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
