@@ -45,7 +45,7 @@ pins of other cells moved  9                           12
 touched nets routed again  11                          18
 sign-off ``equiv``         32 registers differ         pass
 sign-off ``rtl``           32 registers differ         pass
-eqcheck, design's RTL      exit 2, no relation found   equivalent, 14 s
+equivalence, design's RTL  exit 2, no relation found   equivalent, 14 s
 =========================  ==========================  ==========================
 
 The first ``[frozen]`` configuration listed Metal1 to TopMetal1 and their vias
@@ -149,7 +149,7 @@ where a check reads the final layout:
 - four-state reset testbench on the RTL and on both final netlists, the top's
   changed one: pass;
 - flat timing on sign-off's netlists and extraction of R12: pass;
-- equivalence of the changed netlist with the design's RTL (eqcheck): proved;
+- equivalence of the changed netlist with the design's RTL (the equivalence tool): proved;
 - IR drop of the top and a partition added: 0.139% (VDD), 0.230% (VSS);
 - floorplan check of the final DEF: pass;
 - correlation and stage margins, on the base layout with sign-off's timing of

@@ -41,7 +41,7 @@ def test_bank_request_during_initialization(tmp_path):
 
 def test_magnitude_gate_a_cycle_early(tmp_path):
     # The base case must find the two magnitudes apart, since a failed induction step or a failed
-    # helper invariant alone would not show that the output changes.
+    # supporting invariant alone would not show that the output changes.
     replace = {"corr_mag": [("    .enable    (magnitude_move),", "    .enable    (size_move),")]}
     result, log = mutant_proofs.run_proof(PROOFS["magnitude_move"], tmp_path, replace=replace)
     assert result == "FAIL", log
