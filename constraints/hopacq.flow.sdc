@@ -1,8 +1,12 @@
+# the core clock's period follows the speed grade: 6.51 ns at 153.6 MHz, 5.787 ns at 172.8 MHz.
+# sign-off's modes and the flow set CORE_PERIOD; without it this file times the 153.6 MHz grade
+# the control clock runs at half its rate, from the same source
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) } else { set core_period 6.51 }
 # clocks
-create_clock -name clk_core -period 6.51 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 # clk_ctrl comes from the same source at half the rate and rises with every other clk_core edge,
 # so the two are timed together and a crossing between them is a single core cycle
-create_clock -name clk_ctrl -period 13.02 [get_ports clk_ctrl]
+create_clock -name clk_ctrl -period [expr {2 * $core_period}] [get_ports clk_ctrl]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -45,23 +49,26 @@ set_output_delay {*}$ctrl -min 0.0 [get_ports s_axi_* -filter "direction == outp
 
 # test
 # scan_en stays free here so that placement and repair see the shift paths and build a buffer
-# tree for the enable. the 10 ns of a 50 ns shift cycle scale to 1.3 ns
-set_input_delay {*}$core -max 1.3 [get_ports scan_en]
+# tree for the enable. the 10 ns of a 50 ns shift cycle scale to a fifth of a core cycle:
+# 1.3 ns at 153.6 MHz, 1.1 ns at 172.8 MHz
+set_input_delay {*}$core -max [expr {floor($core_period * 0.2 * 10.0) / 10.0}] [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 # scan_mode only holds the reset synchronizers' outputs inactive. it is constant in both modes
 # (0 in func, 1 in shift, where those outputs are constant), so 0 here times exactly the paths
 # that either mode times
 set_case_analysis 0 [get_ports scan_mode]
-# the functional mode times the scan data ports at the core clock with 3.2 ns outside, the
-# tightest budget any mode gives them, so the layout is repaired against that one
-set_input_delay {*}$core -max 3.2 [get_ports scan_in]
+# the functional mode times the scan data ports at the core clock with half a core cycle outside
+# (3.2 ns at 153.6 MHz, 2.8 ns at 172.8 MHz), the tightest budget any mode gives them, so the
+# layout is repaired against that one
+set scan_budget [expr {floor($core_period / 2.0 * 10.0) / 10.0}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in]
-set_output_delay {*}$core -max 3.2 [get_ports scan_out]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
 
 # resets
 # rst_core_n and rst_ctrl_n change with no relation to either clock and enter a synchronizer in
 # their own domain, so they have no input delay. the bound keeps their wires within a core cycle
-set_max_delay 6.51 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
 # a reset port has no launching edge to hold against
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]

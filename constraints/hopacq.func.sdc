@@ -1,8 +1,12 @@
+# the core clock's period follows the speed grade: 6.51 ns at 153.6 MHz, 5.787 ns at 172.8 MHz.
+# sign-off's modes and the flow set CORE_PERIOD; without it this file times the 153.6 MHz grade
+# the control clock runs at half its rate, from the same source
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) } else { set core_period 6.51 }
 # clocks
-create_clock -name clk_core -period 6.51 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 # clk_ctrl comes from the same source at half the rate and rises with every other clk_core edge,
 # so the two are timed together and a crossing between them is a single core cycle
-create_clock -name clk_ctrl -period 13.02 [get_ports clk_ctrl]
+create_clock -name clk_ctrl -period [expr {2 * $core_period}] [get_ports clk_ctrl]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -43,15 +47,17 @@ set_input_delay {*}$ctrl -min 0.0 [get_ports s_axi_* -filter "direction == input
 set_output_delay {*}$ctrl -max 5.2 [get_ports s_axi_* -filter "direction == output"]
 set_output_delay {*}$ctrl -min 0.0 [get_ports s_axi_* -filter "direction == output"]
 
-# scan data ports are idle here, and half a core cycle keeps the chain ends timed
-set_input_delay {*}$core -max 3.2 [get_ports scan_in]
+# scan data ports are idle here, and half a core cycle keeps the chain ends timed:
+# 3.2 ns at 153.6 MHz, 2.8 ns at 172.8 MHz
+set scan_budget [expr {floor($core_period / 2.0 * 10.0) / 10.0}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in]
-set_output_delay {*}$core -max 3.2 [get_ports scan_out]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
 
 # resets
 # rst_core_n and rst_ctrl_n change with no relation to either clock and enter a synchronizer in
 # their own domain, so they have no input delay. the bound keeps their wires within a core cycle
-set_max_delay 6.51 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
 # a reset port has no launching edge to hold against
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]

@@ -1,3 +1,7 @@
+# the functional core clock's period follows the speed grade (6.51 ns at 153.6 MHz, 5.787 ns at
+# 172.8 MHz) and bounds the reset inputs here too. sign-off's modes and the flow set CORE_PERIOD;
+# without it this file takes the 153.6 MHz grade's
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) } else { set core_period 6.51 }
 # clocks
 # the tester drives both clock ports at 20 MHz with their rising edges together
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
@@ -45,6 +49,6 @@ set_output_delay {*}$ctrl -min 0.0 [get_ports s_axi_* -filter "direction == outp
 # resets
 # rst_core_n and rst_ctrl_n change with no relation to either clock and enter a synchronizer in
 # their own domain, so they have no input delay. the bound keeps their wires within a core cycle
-set_max_delay 6.51 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
 # a reset port has no launching edge to hold against
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]

@@ -1,5 +1,8 @@
+# the core clock's period follows the speed grade: 6.51 ns at 153.6 MHz, 5.787 ns at 172.8 MHz.
+# sign-off's modes and the flow set CORE_PERIOD; without it this file times the 153.6 MHz grade
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) } else { set core_period 6.51 }
 # clocks
-create_clock -name clk_core -period 6.51 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -18,22 +21,24 @@ set_max_fanout 8 [current_design]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# every port is registered here and at the top, so the 6.31 ns left of a core cycle after
-# setup uncertainty is split evenly: 3.15 ns outside the partition, 3.16 ns inside
+# every port is registered here and at the top, so what is left of a core cycle after setup
+# uncertainty is split evenly: 3.15 ns outside the partition at 153.6 MHz (3.16 ns inside), and
+# 2.79 ns outside at 172.8 MHz (2.80 ns inside)
+set port_budget [expr {floor(($core_period - 0.2) / 2.0 * 100.0) / 100.0}]
 set inputs [get_ports {rst_n smp_valid smp_chan smp_i smp_q dwell_end cfg_we cfg_addr cfg_wdata}]
-set_input_delay {*}$core -max 3.15 $inputs
+set_input_delay {*}$core -max $port_budget $inputs
 set_input_delay {*}$core -min 0.0 $inputs
-set_output_delay {*}$core -max 3.15 [get_ports {cfg_rdata rpt_valid rpt_chan rpt_metric}]
+set_output_delay {*}$core -max $port_budget [get_ports {cfg_rdata rpt_valid rpt_chan rpt_metric}]
 set_output_delay {*}$core -min 0.0 [get_ports {cfg_rdata rpt_valid rpt_chan rpt_metric}]
 
 # test
 # scan_en stays free here so that placement and repair see the shift paths and build a buffer
 # tree for the enable. it and the scan data take the same share of a cycle
-set_input_delay {*}$core -max 3.15 [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -max $port_budget [get_ports {scan_en scan_in}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in}]
 # scan_mode only holds the reset synchronizers' outputs inactive. it is constant in both modes
 # (0 in func, 1 in shift, where those outputs are constant), so 0 here times exactly the paths
 # that either mode times
 set_case_analysis 0 [get_ports scan_mode]
-set_output_delay {*}$core -max 3.15 [get_ports scan_out]
+set_output_delay {*}$core -max $port_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]

@@ -1,72 +1,14 @@
-include = "signoff/hopacq.limits.toml"
-design = "design.json"
-related_clocks = [["clk_core", "clk_ctrl"]]
+# the top at the 153.6 MHz grade
+include = "signoff/hopacq.common.toml"
 
 # the partition's views from its routed database; a placed top is checked with -D partition=build/hopacq_corr/abstract
 [vars]
 partition = "build/hopacq_corr/views"
 # the top's final stage; a metal-only change adds a later one (integration notes, metal-only changes)
 top_layout = "9_finish"
-
-[files]
-synth = "build/hopacq/1_synth.v"
-def = "build/hopacq/$top_layout.def"
-gds = "build/hopacq/$top_layout.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hopacq.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hopacq.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "hopacq_corr"
-lef = "$partition/hopacq_corr.lef"
-gds = "build/hopacq_corr/9_finish.gds"
-lib = { slow = "$partition/hopacq_corr_slow.lib", typical = "$partition/hopacq_corr_typ.lib", fast = "$partition/hopacq_corr_fast.lib" }
-report = "build/signoff/hopacq_corr-final/report.json"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "only word accesses are supported, so the interface ignores the low two address bits"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches hold the scan data for half a cycle where a chain passes from clk_core to clk_ctrl"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into chains after a first global placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n"]
-modes = ["func"]
-reason = "the core reset is an outside pin with no clock; it enters a three-stage synchronizer on clk_core and only the last stage resets the domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_ctrl_n"]
-modes = ["func"]
-reason = "the control reset is an outside pin with no clock; it enters a three-stage synchronizer on clk_ctrl and only the last stage resets the domain"
+core_period = "6.51"
+# the partition's sign-off run at the same grade, whose report gives its power and level verdict
+partition_run = "build/signoff/hopacq_corr-final"
 
 # scan data ports are idle in func and keep half a core cycle outside
 [[timing.port]]
@@ -78,32 +20,3 @@ input_ns = [0.0, 3.2]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.2]
-
-# in shift the tester strobes the functional ports like the scan ports
-[[timing.port]]
-name = "fe_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "rt_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# one dwell longer than 2048 frames, about a million core cycles, too long for the bench's runs
-[[extra_bench]]
-top = "hopacq_tb"
-files = ["tb/hopacq_tb.sv"]
-plusargs = ["+test=long_dwell"]
-
-# the retune queue's rule of release 1.2 must fail the bench's held-link case
-[[fault]]
-patch = "tests/faults/rt_queue_release_1_2.patch"
-fails = "bench"
