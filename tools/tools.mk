@@ -30,6 +30,8 @@ blackboxes_hopacq_corr :=
 
 synth_libs = $(LIB_SLOW) $(call sram_libs,$(1),slow_1p08V_125C)
 synth_lefs = $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,$(1))
+# synthesis maps for the 153.6 MHz grade's clock; layout closes the 172.8 MHz grade on that netlist
+SYNTH_CORE_PERIOD ?= 6.51
 synth_inputs = constraints/$(1).func.sdc tools/synth.tcl flow/tech/layer_rc.tcl \
     $(TECH_DIR)/dont_use_synth.txt $(TECH_DIR)/tie_cells.txt
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
@@ -37,7 +39,7 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 # $(call synth_rules,LEVEL,OUT_DIR,RTL_FILES)
 define synth_rules
 $(2)/1_synth.sha256: FORCE $(TECH_LISTS)
-	$$(call input_stamp,$$(call synth_inputs,$(1)) $(3),$(SYNTH_VERSION) $(3) $$(call synth_libs,$(1)) $$(call synth_lefs,$(1)) $(blackboxes_$(1)))
+	$$(call input_stamp,$$(call synth_inputs,$(1)) $(3),$(SYNTH_VERSION) SYNTH_CORE_PERIOD=$(SYNTH_CORE_PERIOD) $(3) $$(call synth_libs,$(1)) $$(call synth_lefs,$(1)) $(blackboxes_$(1)))
 
 $(2)/1_synth.v $(2)/1_synth.stats &: $(2)/1_synth.sha256
 	mkdir -p $(2)/logs
@@ -46,7 +48,7 @@ $(2)/1_synth.v $(2)/1_synth.stats &: $(2)/1_synth.sha256
 	LIB_FILES='$$(call synth_libs,$(1))' LEF_FILES='$$(call synth_lefs,$(1))' \
 	LAYER_RC=flow/tech/layer_rc.tcl DONT_USE_FILE=$(TECH_DIR)/dont_use_synth.txt TIE_FILE=$(TECH_DIR)/tie_cells.txt \
 	RTL_FILES='$(3)' BLACKBOXES='$(blackboxes_$(1))' \
-	SDC_FILE=constraints/$(1).func.sdc SDC_DIR=/opt/signoff GATESYN_CACHE=$(abspath $(TECH_DIR))/gatesyn-cache \
+	CORE_PERIOD=$(SYNTH_CORE_PERIOD) SDC_FILE=constraints/$(1).func.sdc SDC_DIR=/opt/signoff GATESYN_CACHE=$(abspath $(TECH_DIR))/gatesyn-cache \
 	$(SYNTH) tools/synth.tcl > $(2)/logs/1_synth.log 2>&1 || { tail -20 $(2)/logs/1_synth.log; exit 1; }
 endef
 $(foreach level,hopacq_corr hopacq,$(eval $(call synth_rules,$(level),build/$(level),$(call synth_rtl_files,$(level)))))
