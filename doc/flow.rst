@@ -16,7 +16,18 @@ tool, the simulator and the equivalence checker are the team's own tools, and
 runs. The layout tool takes OpenROAD's commands and variables, and the stage
 scripts keep to them. Pictures of a layout are drawn by OpenROAD and the GDS is
 merged by KLayout. Sign-off is the installed ``signoff`` command, with one
-configuration for each level under ``signoff/``.
+configuration for each level and speed grade under ``signoff/``.
+
+One layout of each level serves both speed grades: a 153.6 MHz core clock
+(6.51 ns) and a 172.8 MHz one (5.787 ns), with the control clock at half the
+core's rate. The SDCs take the core period from ``CORE_PERIOD`` in the
+environment. Synthesis maps at the 153.6 MHz grade's period
+(``SYNTH_CORE_PERIOD``), and layout closes the 172.8 MHz grade on that netlist
+(``CORE_PERIOD``, 5.787 ns by default). Every stage's input stamp counts both
+values. Synthesis at 5.787 ns gave the partition 15,100 um2 more cells (4.7%)
+and a utilization of 64.5% after routing, over its bound of 64%, while the
+netlist mapped at 6.51 ns closed 5.787 ns in layout at 63.7% (run R14, trials
+T2 and T3).
 
 Running the flow
 ----------------
@@ -282,9 +293,13 @@ Clock tree
 
 ``6_cts.tcl`` builds the tree from the clock-tree buffers of the cell lists,
 with the level's cluster size and skew bound, and buffers any clock gate output
-that the tree left without one. Each SRAM clock pin is then moved up the tree by
-up to ``sram_clock_levels`` buffers, because read data leaves a macro more than
-5 ns after its clock at the slow corner while its inputs have time to spare. The
+that the tree left without one. Each SRAM clock pin is then hung higher up the
+tree, one buffer level a round for up to ``macro_clock_rounds`` rounds, until it
+leads the mean clock arrival at its wrapper's registers by the least lead of
+``flow/LEVEL/macro_clocks.txt`` plus ``macro_clock_aim``. A level is taken only
+where the lead stays within the schedule's bound and the net has room under the
+fanout limit. Read data leaves a macro up to 5.6 ns after its clock at the slow
+corner, while its address, data and enables have time to spare. The
 SDC is read again with propagated clocks, so the port budgets count from the
 mean arrival of the built tree. Repair follows at both corners: slew,
 capacitance and fanout, then setup to ``setup_margin_cts`` and hold to
@@ -457,7 +472,7 @@ The values that the stage scripts read are:
      - 200 um, the reorder RAM pair
      - soft-blocked rows counted as logic, boxes kept clear of clusters
    * - clock tree
-     - ``cts_cluster_size``, ``cts_max_skew``, ``sram_clock_levels``
+     - ``cts_cluster_size``, ``cts_max_skew``, ``macro_clock_aim``, ``macro_clock_rounds``
      - 8, 0.15 ns, 3
      - 8, 0.15 ns, 3
      - sinks per buffer, skew bound, SRAM clock advance

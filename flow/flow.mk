@@ -53,7 +53,7 @@ endef
 
 define level_rules
 $(BUILD_DIR)/$1/stamps/2_floorplan.sha: $(BUILD_DIR)/$1/1_synth.v $(SDC_$1) $(LEFS_$1) $(LIBS_$1) \
-        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/2_floorplan.tcl $(filter-out %/pdn.tcl,$(wildcard flow/$1/*.tcl)) FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/2_floorplan.tcl $(filter-out %/pdn.tcl %/placement.tcl,$(wildcard flow/$1/*.tcl)) FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/stamps/3_pdn.sha: $(BUILD_DIR)/$1/2_floorplan.odb $(SDC_$1) $(LIBS_$1) \
@@ -65,7 +65,7 @@ $(BUILD_DIR)/$1/stamps/4_gplace.sha: $(BUILD_DIR)/$1/3_pdn.odb $(SDC_$1) $(LIBS_
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/stamps/5_place.sha: $(BUILD_DIR)/$1/4_gplace.odb $(SDC_$1) $(LIBS_$1) \
-        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/5_place.tcl flow/scripts/spares.tcl flow/$1/settings.tcl FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/5_place.tcl flow/scripts/spares.tcl flow/$1/settings.tcl $(wildcard flow/$1/placement.tcl) FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/2_floorplan.odb: $(BUILD_DIR)/$1/stamps/2_floorplan.sha
@@ -179,7 +179,7 @@ $(BUILD_DIR)/$1/5s_scan.odb: $(BUILD_DIR)/$1/stamps/5s_scan.sha
 
 $(BUILD_DIR)/$1/5s_scan.def: $(BUILD_DIR)/$1/5s_scan.odb ;
 
-$(call corner_stage,$1,6_cts,5s_scan)
+$(call corner_stage,$1,6_cts,5s_scan,flow/$1/macro_clocks.txt)
 $(call corner_stage,$1,7_groute,6_cts,flow/scripts/route_capacity.tcl)
 $(call corner_stage,$1,8_droute,7_groute,flow/scripts/route_capacity.tcl $(STAGE_HOOK_FILES))
 $(call corner_stage,$1,8_eco,8_droute,flow/scripts/route_capacity.tcl $(STAGE_HOOK_FILES))

@@ -37,7 +37,10 @@ set cts_max_skew 0.15
 # Leaves drive eight pins, which the 8x buffer meets within the clock slew limit, so the 16x buffer
 # is left to the root, to spend less power in the tree's own buffers.
 set cts_root_only {sg13g2_buf_16}
-set sram_clock_levels 3
+# SRAM clock pins aim this far past the least lead of flow/LEVEL/macro_clocks.txt, so that the
+# schedule holds through the routed wires
+set macro_clock_aim 0.1
+set macro_clock_rounds 6
 
 # repair
 # Margins are in ns for slack and in percent for the limits. The limits are kept with room for the

@@ -11,6 +11,11 @@ repair_tie_fanout [join $tech_tie_high /]
 
 buffer_ports
 
+# the level's own moves after global placement
+if {[file exists flow/$level/placement.tcl]} {
+    source flow/$level/placement.tcl
+}
+
 # spares go in among legal cells, so that each cell is within reach where it will stand
 detailed_placement
 source flow/scripts/spares.tcl

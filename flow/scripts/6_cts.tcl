@@ -31,36 +31,75 @@ foreach inst [instances_of $block sg13g2_slgcp_*] {
 puts "clock tree: $gated gated nets buffered"
 
 # SRAM clocks
-# Read data leaves a macro 5.3 to 5.5 ns after its clock at the slow corner, while address and data
-# into it have several ns to spare, so each macro clock pin is moved up the tree by up to
-# sram_clock_levels buffers, onto a net with room under the fanout limit.
-set advanced {}
+# Read data leaves a macro up to 5.6 ns after its clock at the slow corner, while address and data
+# into it have time to spare, so each macro clock pin is hung higher up the tree, one buffer level a
+# round, until it arrives the schedule's lead ahead of its wrapper's registers. A level is taken only
+# where it keeps the lead within the schedule's bound and its net has room under the fanout limit.
+set schedule {}
+set channel [open flow/$level/macro_clocks.txt]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line pattern pin lead_min lead_max
+    lappend schedule $pattern $pin $lead_min $lead_max
+}
+close $channel
+set macro_clock_pins {}
 foreach inst [block_instances $block] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
-        set target $net
-        for {set step 0} {$step < $sram_clock_levels} {incr step} {
-            set driver [net_driver $target]
-            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-            set parent [[[$driver getInst] findITerm A] getNet]
-            if {[llength [$parent getITerms]] > $cts_cluster_size} break
-            set target $parent
-        }
-        if {$target eq $net} continue
-        $iterm disconnect
-        $iterm connect $target
-        lappend advanced "[$inst getName]/[[$iterm getMTerm] getName] [$net getName] -> [$target getName]"
-
-        # a leaf buffer left without loads goes too
-        if {[llength [$net getITerms]] == 1} {
-            set buffer [[net_driver $net] getInst]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
+    foreach {pattern pin lead_min lead_max} $schedule {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm $pin] ne "NULL"} {
+            lappend macro_clock_pins [$inst findITerm $pin] [expr {$lead_min + $macro_clock_aim}] $lead_max
         }
     }
 }
-puts "SRAM clocks: [llength $advanced] pins moved up the tree"
+
+proc mean_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} { return "" }
+    expr {$total / $count}
+}
+
+set_propagated_clock [all_clocks]
+set advanced {}
+for {set round 0} {$round < $macro_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    set moves 0
+    foreach {iterm aim lead_max} $macro_clock_pins {
+        set inst_name [[$iterm getInst] getName]
+        set pin_name $inst_name/[[$iterm getMTerm] getName]
+        set registers [mean_arrival [get_pins -quiet [string range $inst_name 0 [string last . $inst_name]]*/CLK]]
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        if {$registers eq "" || $registers - $arrival >= $aim} continue
+
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$parent getITerms]] > $cts_cluster_size} continue
+        set parent_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+        if {$registers - $parent_arrival > $lead_max} continue
+
+        $iterm disconnect
+        $iterm connect $parent
+        lappend advanced "$pin_name [$net getName] -> [$parent getName]"
+        incr moves
+
+        # a leaf buffer left without loads goes too
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+    }
+    if {!$moves} break
+}
+puts "SRAM clocks: [llength $advanced] moves up the tree in $round rounds"
 puts [join $advanced \n]
 
 # port budgets from the mean arrival of the built tree

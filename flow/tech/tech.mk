@@ -21,12 +21,19 @@ SRAMS_hopacq_corr := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_
 sram_lefs = $(foreach macro,$(SRAMS_$(1)),$(KIT_SRAM)/lef/$(macro).lef)
 sram_libs = $(foreach macro,$(SRAMS_$(1)),$(KIT_SRAM)/lib/$(macro)_$(2).lib)
 
+# the core clock's period that synthesis and layout close at: both levels are closed at the
+# 172.8 MHz grade and signed off at it and at 153.6 MHz on the same layout. The SDCs read it
+# from the environment, and every stamp below counts it as a setting
+CORE_PERIOD ?= 5.787
+export CORE_PERIOD
+
 # a stamp that changes only with the content of its inputs and settings, so that make follows
 # content and not dates: $(call input_stamp,FILES,SETTINGS) as the recipe of a FORCE'd stamp
 define input_stamp
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.list
 @echo '$(2)' >> $@.list
+@echo 'CORE_PERIOD=$(CORE_PERIOD)' >> $@.list
 @sha256sum < $@.list > $@.new
 @rm -f $@.list
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
