@@ -8,8 +8,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
+# each level is signed off at both speed grades on one layout: 153.6 MHz (signoff/LEVEL.toml) and
+# 172.8 MHz (signoff/LEVEL-172.toml)
 SIGNOFF_DIR_hopacq_corr ?= $(SIGNOFF_OUT)/hopacq_corr-final
 SIGNOFF_DIR_hopacq ?= $(SIGNOFF_OUT)/hopacq-final
+SIGNOFF_DIR_hopacq_corr-172 ?= $(SIGNOFF_OUT)/hopacq_corr-172-final
+SIGNOFF_DIR_hopacq-172 ?= $(SIGNOFF_OUT)/hopacq-172-final
 
 include tools/tools.mk
 include flow/flow.mk
@@ -19,10 +23,11 @@ include scripts/views_checks.mk
 include scripts/kit_views.mk
 include tools/reset_x.mk
 include scripts/unit_equivalence.mk
+include scripts/macro_clocks.mk
 
 .PHONY: help FORCE cases check-cases test-model bench coverage mutants mutant-proofs test-mutant-proofs early route-all scan-shift-all \
         check-floorplan-all check-floorplan-final-all scan-chains-all test-scan-chains equivalence-all own-checks \
-        test-own-checks correlation-records power-tables signoff ci
+        test-own-checks correlation-records power-tables signoff ci $(SIGNOFF_GRADES:%=signoff-grade-%)
 
 help:
 	@echo "make ci              what continuous integration runs"
@@ -48,7 +53,8 @@ help:
 	@echo "make stage-history RUN=R  a signed-off run's stage and sign-off slack into runs/stage_slack.csv"
 	@echo "make correlation-records RUN=R  doc/correlation.rst from the correlation checks' results"
 	@echo "make power-tables RUN=R  doc/power_tables.rst, sign-off's power of both levels by unit"
-	@echo "make signoff         both levels from the sources to GDS, full sign-off, own checks"
+	@echo "make signoff         both levels from the sources to GDS, full sign-off at both grades, own checks"
+	@echo "make signoff-grade-G both levels' sign-off at one grade (153 or 172) on the built layouts"
 
 FORCE:
 
@@ -124,7 +130,8 @@ equivalence-all:
 # the project's own checks of what sign-off does not measure, on the routed levels and the
 # sign-off runs in $(SIGNOFF_DIR_hopacq_corr) and $(SIGNOFF_DIR_hopacq)
 own-checks: check-floorplan-all check-floorplan-final-all scan-chains-all scan-shift-all equivalence-all reset-x reset-x-netlist \
-        flat-timing slack-correlation rc-correlation ir-total stage-margins check-spares check-base-rtl unit-equivalence gate-proofs
+        flat-timing slack-correlation rc-correlation ir-total stage-margins check-spares check-base-rtl unit-equivalence gate-proofs \
+        macro-clocks
 
 # the correlation checks' figures for a recorded run, read from build/checks: make correlation-records RUN=R8
 correlation-records:
@@ -146,14 +153,31 @@ power-tables:
 	    $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) --tsv runs/power_$(RUN).tsv --out $(POWER_OUT)
 
 test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-check-spares test-reset-x \
-    test-mutant-proofs
+    test-mutant-proofs test-macro-clocks
 
-# full sign-off from the sources: the partition first, since the top's run reads its report
+# full sign-off from the sources at both grades, the partition of a grade before its top, whose
+# run reads the partition's report. The own checks time the layouts at 172.8 MHz, the grade they
+# are closed at, on that grade's sign-off runs.
 SIGNOFF_ARGS ?=
+SIGNOFF_GRADES := 153 172
+grade_config_153 = signoff/$1.toml
+grade_config_172 = signoff/$1-172.toml
+grade_dir_153 = $(SIGNOFF_DIR_$1)
+grade_dir_172 = $(SIGNOFF_DIR_$1-172)
+
 signoff: route-all handoff
-	$(SIGNOFF) run signoff/hopacq_corr.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq_corr) $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/hopacq.toml -j $(THREADS) --out $(SIGNOFF_DIR_hopacq) $(SIGNOFF_ARGS)
-	$(MAKE) own-checks test-own-checks
+	$(MAKE) -j2 $(SIGNOFF_GRADES:%=signoff-grade-%) THREADS=$(THREADS)
+	$(MAKE) own-checks test-own-checks SIGNOFF_DIR_hopacq_corr=$(SIGNOFF_DIR_hopacq_corr-172) \
+	    SIGNOFF_DIR_hopacq=$(SIGNOFF_DIR_hopacq-172)
+
+# one grade, both levels: make signoff-grade-172 (after route-all and handoff)
+define grade_rule
+signoff-grade-$1:
+	$$(SIGNOFF) run $$(call grade_config_$1,hopacq_corr) -j $$(THREADS) --out $$(call grade_dir_$1,hopacq_corr) $$(SIGNOFF_ARGS)
+	$$(SIGNOFF) run $$(call grade_config_$1,hopacq) -j $$(THREADS) -D partition_run=$$(call grade_dir_$1,hopacq_corr) \
+	    --out $$(call grade_dir_$1,hopacq) $$(SIGNOFF_ARGS)
+endef
+$(foreach grade,$(SIGNOFF_GRADES),$(eval $(call grade_rule,$(grade))))
 
 ci: test-model check-cases kit-views test-kit-views bench coverage mutants mutant-proofs route-all scan-chains-all scan-shift-all check-floorplan-all \
     check-floorplan-final-all early equivalence-all reset-x test-own-checks unit-equivalence \
