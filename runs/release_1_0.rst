@@ -23,9 +23,8 @@ Run                        Verdict                                         Recor
 ``hopacq-final``           SIGNOFF PASS, 30 passed, partition level too    20 of 20 figures within 2%
 =========================  ==============================================  ============================
 
-The lock check was not applicable in the clone, because the locked limits are
-not beside it ("there is no ../shared/lock, so nothing was compared"). It
-passed in the working copy's runs of R9. ``frozen``, ``rebuilt`` and
+The lock check was not applicable in the clone, because the locked limits were
+not beside that clone, so sign-off compared nothing. It passed in the working copy's runs of R9. ``frozen``, ``rebuilt`` and
 ``faults`` have nothing listed, and ``levels`` applies only to the top.
 
 Figures
