@@ -24,6 +24,7 @@ include scripts/kit_views.mk
 include tools/reset_x.mk
 include scripts/unit_equivalence.mk
 include scripts/macro_clocks.mk
+include scripts/speed_gap.mk
 
 .PHONY: help FORCE cases check-cases test-model bench coverage mutants mutant-proofs test-mutant-proofs early route-all scan-shift-all \
         check-floorplan-all check-floorplan-final-all scan-chains-all test-scan-chains equivalence-all own-checks \
@@ -153,7 +154,7 @@ power-tables:
 	    $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) --tsv runs/power_$(RUN).tsv --out $(POWER_OUT)
 
 test-own-checks: test-check-floorplan test-scan-chains test-timing-checks test-layout-checks test-check-spares test-reset-x \
-    test-mutant-proofs test-macro-clocks
+    test-mutant-proofs test-macro-clocks test-speed-gap
 
 # full sign-off from the sources at both grades, the partition of a grade before its top, whose
 # run reads the partition's report. The own checks time the layouts at 172.8 MHz, the grade they
