@@ -46,6 +46,7 @@ help:
 	@echo "make equivalence-all equivalence of both final netlists with the RTL"
 	@echo "make unit-equivalence  each clock-gated unit against its release 1.3 RTL (also base-rtl, check-base-rtl, test-unit-equivalence)"
 	@echo "make gate-proofs     proofs of the RTL's checks of held values behind clock gates (also test-gate-proofs)"
+	@echo "make miter-proofs    smp_in, fft_multiply, chz_fft and corr_ctrl against release 1.3 from reset (also test-miter-proofs)"
 	@echo "make cell-count      cell count and mean cell area of both levels"
 	@echo "make handoff         hand-off views of the block in build/handoff"
 	@echo "make kit-views       the flow platform's views that layout reads against the kit's own"
@@ -132,7 +133,7 @@ equivalence-all:
 # sign-off runs in $(SIGNOFF_DIR_hopacq_corr) and $(SIGNOFF_DIR_hopacq)
 own-checks: check-floorplan-all check-floorplan-final-all scan-chains-all scan-shift-all equivalence-all reset-x reset-x-netlist \
         flat-timing slack-correlation rc-correlation ir-total stage-margins check-spares check-base-rtl unit-equivalence gate-proofs \
-        macro-clocks
+        miter-proofs macro-clocks
 
 # the correlation checks' figures for a recorded run, read from build/checks: make correlation-records RUN=R8
 correlation-records:
@@ -182,4 +183,4 @@ $(foreach grade,$(SIGNOFF_GRADES),$(eval $(call grade_rule,$(grade))))
 
 ci: test-model check-cases kit-views test-kit-views bench coverage mutants mutant-proofs route-all scan-chains-all scan-shift-all check-floorplan-all \
     check-floorplan-final-all early equivalence-all reset-x test-own-checks unit-equivalence \
-    test-unit-equivalence gate-proofs test-gate-proofs
+    test-unit-equivalence gate-proofs test-gate-proofs miter-proofs test-miter-proofs

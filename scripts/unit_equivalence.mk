@@ -111,3 +111,19 @@ test-gate-proofs:
 	    --patch tests/gate_proofs/smp_in_read_active.patch held_taps_current
 	python3 scripts/gate_proofs.py --out $(GATE_PROOFS_DIR)/test/bank --expect UNPROVED \
 	    --patch tests/gate_proofs/smp_in_tap_bank.patch held_taps_current
+
+# current RTL and release 1.3's side by side, equal outputs proved from reset
+MITERS_DIR := build/miters
+
+.PHONY: miter-proofs test-miter-proofs
+
+miter-proofs:
+	python3 scripts/miter_proofs.py --out $(MITERS_DIR)
+
+# A product gate that opens with the operands, not a cycle after them, misses the last product
+# of a sample, and a tap gate without the read term misses a bank read. Both show from reset.
+test-miter-proofs:
+	python3 scripts/miter_proofs.py --out $(MITERS_DIR)/test/product --expect FAIL \
+	    --patch tests/miters/fft_multiply_product_move.patch fft_multiply
+	python3 scripts/miter_proofs.py --out $(MITERS_DIR)/test/taps --expect FAIL \
+	    --patch tests/miters/smp_in_tap_read.patch smp_in
