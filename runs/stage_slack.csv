@@ -57,3 +57,13 @@ R13,hopacq,b6adb26,6_cts,0.699,0.42868
 R13,hopacq,b6adb26,7_groute,0.688,0.42868
 R13,hopacq,b6adb26,8_droute,0.457,0.42868
 R13,hopacq,b6adb26,8_eco,0.457,0.42868
+R14,hopacq_corr,bbf2bc4,5_place,-0.284,0.085191
+R14,hopacq_corr,bbf2bc4,6_cts,0.093,0.085191
+R14,hopacq_corr,bbf2bc4,7_groute,0.131,0.085191
+R14,hopacq_corr,bbf2bc4,8_droute,0.104,0.085191
+R14,hopacq_corr,bbf2bc4,8_eco,0.104,0.085191
+R14,hopacq,bbf2bc4,5_place,-0.281,0.019887
+R14,hopacq,bbf2bc4,6_cts,0.152,0.019887
+R14,hopacq,bbf2bc4,7_groute,0.185,0.019887
+R14,hopacq,bbf2bc4,8_droute,0.150,0.019887
+R14,hopacq,bbf2bc4,8_eco,0.150,0.019887
