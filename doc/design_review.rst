@@ -262,3 +262,76 @@ capacitance limits, at least 5.2 ns of slack against the 7.62 ns left of
 13.02 ns by the port budgets). The 30 um pin gap in the south row carries its
 86 clock, reset and scan nets with 2 tracks to spare. These are the
 reviewer's hand figures, not measurements of the layout.
+
+Review of the 172.8 MHz grade's plan
+------------------------------------
+
+The plan of the 172.8 MHz speed grade was read by one reviewer who had no part
+in it, with the statement of work, the locked limits, the kit's Liberty and
+the design as released in 1.4. The plan was then fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The plan let four cycles be added between a dwell's last report and
+       its command. The locked bench measures the retune latency from the
+       ``fe_valid`` strobe, requires exactly 264 cycles and places the
+       held-link ``rt_ready`` pulse from it, so any added cycle fails it.
+     - high
+     - No port's cycle behaviour changes. A stage added on the chain must be
+       paid for by one removed from it, or sit in a unit's spare schedule
+       cycles. Release 1.5 changes no RTL.
+     - Locked bench's latency check and held-link case in sign-off's
+       ``bench`` and ``gatesim`` of both grades (R14, release 1.5); the RTL
+       is release 1.4's, so no unit needs a proof against it.
+   * - 24
+     - The ranked-list merge, the lane accumulators, the dwell RAM's
+       read-modify-write and the FFT's feedback paths are one-cycle loops, and
+       a pipeline stage in any of them halves its rate.
+     - high
+     - Loops take only work moved out of them, placement and sizing.
+     - Timing gap's class of one-cycle loops: 9 lane accumulator endpoints at
+       -0.144 ns on release 1.4's layouts, none failing in R14 at either grade
+       (sign-off setup +0.085 ns in the partition).
+   * - 25
+     - The plan took the SRAMs' input setup as about 1 ns and left direct
+       reads room. At the slow corner a direct read needs about 6.1 ns
+       against 5.787 ns, the enables need about 0.97 ns of setup and hold
+       reaches 1.38 ns, and neither the tree builder nor sign-off's clock
+       figures give or show an early macro clock.
+     - high
+     - Early SRAM clocks from a branch higher up the tree, placed by a script
+       that finds the pins, against a written schedule per level.
+     - ``make macro-clocks`` on sign-off's extraction at every corner, with
+       its failing-input tests (leads 0.529 to 0.828 ns at the slow corner in
+       R14); no SRAM read or input path fails at either grade.
+   * - 26
+     - The plan asked every stage margin to be met at 172.8 MHz, but the
+       margins are the largest excess of a stage over sign-off in all recorded
+       runs, so the partition's +0.26 ns at global route would ask about
+       +0.26 ns at sign-off, which no requirement does.
+     - medium
+     - The closure bar is sign-off slack of at least zero at both grades. The
+       stage margin record says for each stage whether its margin held, and
+       a stage short of it stays listed.
+     - ``make stage-margins`` on R14 (nine stages listed in
+       ``signoff/pending`` with their figures).
+   * - 27
+     - A 172.8 MHz run would simulate the workload at the design file's 6.51
+       ns, and the power check needs the busiest clock at the SDC's period
+       within 1%, so the partition's power check and then the top's levels
+       check would fail. Budgets that follow from 6.51 ns would stay at the
+       slower grade.
+     - medium
+     - The grade's configurations run the workload at 5.787 ns. The
+       partition's port budgets, the scan ports' functional budget and the
+       reset inputs' bound follow ``CORE_PERIOD`` in the SDCs.
+     - Power and levels checks of the 172.8 MHz runs of R14 (PASS, 21.67 and
+       113.28 mW).

@@ -262,7 +262,11 @@ Global and detailed placement
 
 ``4_gplace.tcl`` runs timing-driven global placement at the level's
 ``place_density``. ``5_place.tcl`` gives every tie-cell load its own tie cell,
-buffers the ports and legalizes. ``spares.tcl`` then inserts the spare
+buffers the ports, sources the level's ``placement.tcl`` where it has one, and
+legalizes. The top's moves the last butterfly's output registers from the
+channel between the reorder RAMs to the north side of the upper RAM, because
+detailed routing took their inputs round the RAMs where global routing had
+crossed the upper one (run R14). ``spares.tcl`` then inserts the spare
 clusters that the specification describes (Spare cells), with the mix, grid
 pitch, reach and keep-out boxes of the level's ``settings.tcl``. Each cluster
 is fixed on free sites and marked dont_touch with its tie cells and nets, so

@@ -58,7 +58,8 @@ control domain's flops behind a lockup latch.
 Clocks and resets
 -----------------
 
-``clk_core`` (153.6 MHz) and ``clk_ctrl`` (76.8 MHz) must come from one source,
+``clk_core`` and ``clk_ctrl`` run at 153.6 and 76.8 MHz, or at 172.8 and
+86.4 MHz in the faster grade (Speed grades, below). They must come from one source,
 with every rising edge of ``clk_ctrl`` on a rising edge of ``clk_core`` at the
 block's pins. The block times every path between them as a single core cycle,
 so the chip's clock tree must keep the two pins within the skew that the block's
@@ -76,12 +77,15 @@ Ports                                  Clock       Max delay (ns)    Min (ns)
 ``rt_valid``, ``rt_data`` out          clk_core    3.3               0.0
 ``rt_ready`` in                        clk_core    3.3               0.0
 ``s_axi_*`` in and out                 clk_ctrl    5.2               0.0
-``scan_in`` in, ``scan_out`` out       clk_core    3.2               0.0
+``scan_in`` in, ``scan_out`` out       clk_core    3.2 (2.8)         0.0
 =====================================  ==========  ================  ============
 
-The clock periods are 6.51 ns and 13.02 ns with 200 ps of setup and 50 ps of
-hold uncertainty and 5% derates. Every input is driven by ``sg13g2_buf_4`` and
-every output loaded with 20 fF.
+The clock periods are 6.51 ns and 13.02 ns (5.787 ns and 11.574 ns) with 200
+ps of setup and 50 ps of hold uncertainty and 5% derates. Figures in
+parentheses are the 172.8 MHz grade's, and the other budgets are the same in
+ns at both grades. The handed-off SDCs take the core period from
+``CORE_PERIOD`` in the environment and time the 153.6 MHz grade without it.
+Every input is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
 
 Both resets may be asserted at any time, in either order, and each is
 synchronized in its own domain by three stages.
@@ -95,6 +99,70 @@ Reset           Minimum length              After release
 
 Both clocks must run while a reset is asserted. Accesses to core registers
 answer SLVERR until ``CORE_READY`` is set.
+
+Speed grades
+------------
+
+One layout of each level is signed off at two grades. The 172.8 MHz grade
+serves a front end at 21.6 Msps, and every rate of the specification in core
+cycles holds at both. The layout is closed at 172.8 MHz and signed off at both
+grades, each with its own configuration (``signoff/LEVEL.toml`` and
+``signoff/LEVEL-172.toml``), record rows and folder, and each top run reads
+the partition's run of its grade. The 172.8 MHz configurations hold the core
+period at 5.787 ns and the control period at 11.574 ns as goals, and run the
+power workload at 5.787 ns.
+
+==============================================  ==============  ==============
+Figure (run R14)                                153.6 MHz       172.8 MHz
+==============================================  ==============  ==============
+partition setup / hold slack (ns)               +0.808 / +0.082 +0.085 / +0.082
+top setup / hold slack (ns)                     +0.343 / +0.079 +0.020 / +0.079
+partition power at the workload (mW)            19.27           21.67
+block power at the workload (mW)                100.72          113.28
+partition port budget outside and inside (ns)   3.15 / 3.16     2.79 / 2.80
+==============================================  ==============  ==============
+
+Every partition port is registered on both sides, so what is left of a core
+cycle after the setup uncertainty is split evenly between the top and the
+partition at both grades.
+
+SRAM clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+Read data leaves an SRAM up to 5.6 ns after its clock at the slow corner, so a
+read straight into its wrapper's register needs about 6.1 ns with derates,
+uncertainty and setup. Every SRAM clock pin is therefore clocked ahead of the
+registers around it, from a branch higher up the tree. The macros' address,
+data and enable inputs have time to spare at both grades, and their hold times
+(up to 1.38 ns at the slow corner) gain from the early clock. The schedule is
+written in ``flow/LEVEL/macro_clocks.txt`` for both ports of every SRAM, as
+the lead over the mean clock arrival at the wrapper's own registers:
+
+==========  ===============  ==============  ==============  =====================
+Corner      Schedule (ns)    Partition, R14  Top, R14        Bound
+==========  ===============  ==============  ==============  =====================
+slow        0.45 to 0.85     0.560 to 0.723  0.529 to 0.828  read setup, input setup
+typical     0.00 to 0.85     0.355 to 0.459  0.327 to 0.513  never late
+fast        0.00 to 0.85     0.232 to 0.302  0.206 to 0.330  never late
+==========  ===============  ==============  ==============  =====================
+
+The clock tree stage moves each pin up the tree until its lead reaches the
+least lead plus 0.1 ns, and ``make macro-clocks`` measures every pin at every
+corner on sign-off's extraction and fails outside the schedule. Sign-off's own
+clock latency and skew figures leave the macros out. The family banks' write
+port shares its pin's early clock, since its mask and address setup kept time
+to spare at both grades in R14. A chip that drives the block's clock pins
+needs nothing for the schedule, which lies wholly inside the block.
+
+Timing gap
+~~~~~~~~~~
+
+Release 1.4's layouts, timed at 172.8 MHz before any change for this grade,
+missed by 0.502 ns in the partition (269 endpoints: SRAM reads and the lanes'
+products, magnitude and threshold logic) and by 0.294 ns at the top (two ends
+of the last butterfly). ``make speed-gap`` classes every failing endpoint and
+compares it with global route, and generates :doc:`speed_gap_tables`. The
+fixes and their gains are in the run record of R14.
 
 Scan
 ----
@@ -247,8 +315,13 @@ enable was changed for power.
 Release 1.4 gates every register group that holds in most cycles
 (specification, Clock gating), without changing the value of any register in
 any cycle, and builds the clock trees with the 16x buffer at the root only.
-The tables of the recorded run and its changes by unit against R12 are in
-:doc:`power_tables`; the README gives the totals.
+Release 1.5's layouts (R14) are closed at 172.8 MHz, and their power at 153.6
+MHz is 19.27 mW for the partition and 100.72 mW for the block, 1.5% and 1.9%
+above release 1.4: cells sized for 5.787 ns in ``u_smp_in`` (+0.17 mW) and the
+three lanes (+0.23 mW) of each partition, and 0.46 mW more in the top's clock
+tree. At 172.8 MHz they draw 21.67 and 113.28 mW. The tables of R14 at 153.6
+MHz and its changes by unit against R13 are in :doc:`power_tables`; the README
+gives the totals.
 
 Metal-only change of release 1.3
 --------------------------------
@@ -345,6 +418,13 @@ the next 10 ps. A stage that meets its margin would therefore have reached
 non-negative sign-off slack in every recorded run. A stage whose slack was
 below sign-off in every run gets a negative margin, and the record then gives
 the recovery to sign-off that every run showed.
+
+R14, the first layout closed at 172.8 MHz, is entered with its stages and
+sign-off at that grade. Its stages leave less slack over sign-off than the
+runs at 153.6 MHz did, and nine stages of the two levels miss the margins
+that those runs set, while sign-off is at least zero at both grades. The bar
+for closure is sign-off, so each miss stands in ``signoff/pending`` with its
+figure.
 
 A signed-off run is added to the history by ``make stage-history RUN=R11``.
 ``make stage-margins`` derives the margins and writes the stage margin record

@@ -30,7 +30,11 @@ Clock          Frequency   Use
 
 The two clocks come from one source. Every rising edge of ``clk_ctrl`` coincides
 with a rising edge of ``clk_core`` at the ports, so every path between them is a
-single-cycle path of 6.51 ns and is timed. No synchronizer is used between them.
+single-cycle path of one core period and is timed. No synchronizer is used between them.
+
+A faster speed grade runs the same netlist and layout at 172.8 MHz (5.787 ns)
+and 86.4 MHz (11.574 ns), for a front end that samples at 21.6 Msps with
+channels of 337.5 kHz. Every rate below in core cycles holds at both grades.
 
 The input rate is one sample every 8 core cycles. A frame is 64 input samples
 (512 core cycles) and gives one output sample for each channel, so every

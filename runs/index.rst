@@ -383,6 +383,116 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 412,792 and 784,616
      - :doc:`release_1_4`
+   * - R14 gap
+     - hopacq_corr
+     - R13's layout
+     - sign-off timing at 172.8 MHz
+     - -0.502
+     - -40.48
+     - +0.068
+     - -
+     - -
+     - 412,792
+     - :doc:`r14_speed_grade`
+   * - R14 gap
+     - hopacq
+     - R13's layout
+     - sign-off timing at 172.8 MHz
+     - -0.294
+     - -0.44
+     - +0.074
+     - -
+     - -
+     - 784,616
+     - :doc:`r14_speed_grade`
+   * - R14 T1
+     - hopacq_corr
+     - working tree before 8c5ef65
+     - GDS, synthesis and layout at 5.787 ns
+     - -0.035 (flow)
+     - -1.80
+     - +0.086 (flow)
+     - -
+     - -
+     - 426,444 (global route)
+     - :doc:`r14_speed_grade`
+   * - R14 T1
+     - hopacq
+     - working tree before 8c5ef65
+     - GDS, synthesis and layout at 5.787 ns
+     - -0.121 (flow)
+     - -9.16
+     - +0.059 (flow)
+     - -
+     - -
+     - 784,100
+     - :doc:`r14_speed_grade`
+   * - R14 T2
+     - hopacq_corr
+     - working tree before 8c5ef65
+     - GDS, SRAM clock lead schedule
+     - +0.017 (flow)
+     - 0.00
+     - +0.071 (flow)
+     - 4 tracks
+     - 0
+     - 429,708
+     - :doc:`r14_speed_grade`
+   * - R14 T2
+     - hopacq
+     - working tree before 8c5ef65
+     - GDS, SRAM clock lead schedule
+     - +0.160 (flow)
+     - 0.00
+     - +0.077 (flow)
+     - 22 tracks
+     - 0
+     - 787,167
+     - :doc:`r14_speed_grade`
+   * - R14 T3
+     - hopacq_corr
+     - working tree before 8c5ef65
+     - GDS, synthesis at 6.51 ns
+     - +0.104 (flow)
+     - 0.00
+     - +0.087 (flow)
+     - 3 tracks
+     - 0
+     - 424,604
+     - :doc:`r14_speed_grade`
+   * - R14 T3
+     - hopacq
+     - working tree before 8c5ef65
+     - GDS, synthesis at 6.51 ns
+     - +0.094 (flow)
+     - 0.00
+     - +0.080 (flow)
+     - 12 tracks
+     - 0
+     - 787,996
+     - :doc:`r14_speed_grade`
+   * - R14
+     - hopacq_corr
+     - bbf2bc4
+     - GDS, full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.104 (flow), +0.085 (172.8 MHz), +0.808 (153.6 MHz)
+     - 0.00
+     - +0.082 (sign-off)
+     - 3 tracks
+     - 0
+     - 424,604
+     - :doc:`r14_speed_grade`
+   * - R14
+     - hopacq
+     - bbf2bc4
+     - butterfly outputs out of the reorder channel, GDS, full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.150 (flow), +0.020 (172.8 MHz), +0.343 (153.6 MHz)
+     - 0.00
+     - +0.079 (sign-off)
+     - 21 tracks
+     - 0
+     - 798,937
+     - :doc:`r14_speed_grade`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
