@@ -493,6 +493,17 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 798,937
      - :doc:`r14_speed_grade`
+   * - release 1.5
+     - both
+     - afb3b38
+     - clean clone beside the locked limits, make signoff, full sign-off of both levels at both grades, own checks
+     - +0.085 and +0.808 (partition), +0.020 and +0.343 (top), sign-off at 172.8 and 153.6 MHz
+     - 0.00
+     - +0.082 (partition), +0.079 (top)
+     - as R14
+     - 0
+     - 424,604 and 798,937
+     - :doc:`release_1_5`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
