@@ -61,10 +61,14 @@ Clocks and resets
 ``clk_core`` and ``clk_ctrl`` run at 153.6 and 76.8 MHz, or at 172.8 and
 86.4 MHz in the faster grade (Speed grades, below). They must come from one source,
 with every rising edge of ``clk_ctrl`` on a rising edge of ``clk_core`` at the
-block's pins. The block times every path between them as a single core cycle,
-so the chip's clock tree must keep the two pins within the skew that the block's
-Liberty states. The insertion delays that the chip's tree
-must balance are tabled under Clock insertion delay below.
+block's pins. The block times every path between them as a single core cycle
+with the two pins up to 0.25 ns apart, in either order, setup and hold, at both
+corners, in both modes and at both grades. The chip's clock tree therefore
+brings the two pins' rising edges within 0.25 ns of each other at every corner.
+It balances its own sinks of each clock against the block's insertion delays,
+tabled under Clock insertion delay below, by delaying those sinks and not by
+moving one pin against the other: balancing the sinks by the pins would put
+``clk_ctrl`` about 1.1 ns after ``clk_core`` at the slow corner.
 
 Port budgets are counted from the mean clock arrival at the block's registers,
 not from the clock pin, so a chip-side budget adds the insertion delay. The

@@ -30,7 +30,8 @@ Clock          Frequency   Use
 
 The two clocks come from one source. Every rising edge of ``clk_ctrl`` coincides
 with a rising edge of ``clk_core`` at the ports, so every path between them is a
-single-cycle path of one core period and is timed. No synchronizer is used between them.
+single-cycle path of one core period and is timed, with the two pins up to 0.25 ns
+apart in either order. No synchronizer is used between them.
 
 A faster speed grade runs the same netlist and layout at 172.8 MHz (5.787 ns)
 and 86.4 MHz (11.574 ns), for a front end that samples at 21.6 Msps with

@@ -228,8 +228,9 @@ def main():
     lines += [".. _clock-insertion:", "", "Clock insertion delay", "~~~~~~~~~~~~~~~~~~~~~", "",
               f"The minimum and maximum clock tree paths of the hand-off Liberty of run {args.run}, "
               "rising edge, at the first input transition of the model's table "
-              f"({', '.join(sorted(set(first_points)))} ns). The chip's clock tree balances "
-              "its sinks against these.", ""]
+              f"({', '.join(sorted(set(first_points)))} ns). The chip balances its own sinks of "
+              "each clock against these and keeps the two pins within 0.25 ns of each other "
+              "(Clocks and resets).", ""]
     lines += table(["Clock pin", "Corner", "Min (ns)", "Max (ns)"], rows)
 
     if args.chains:
