@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/bench/run.sh [NAME_FILTER]
+# BENCH_CONFIG names the sign-off configuration whose extra runs are added, BENCH_BUILD the build folder
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,9 +9,21 @@ build=${BENCH_BUILD:-$root/build/bench}
 filter=${1:-}
 mkdir -p "$build/logs"
 
-tests/bench/files.sh > "$build/files.f"
-mapfile -t runs < <(tests/bench/runs.sh)
+# runs named by the filter, before the build
+listing=$(tests/bench/runs.sh)
+runs=()
+while IFS= read -r args; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  if [[ -n "$name" && ( -z "$filter" || "$name" == *"$filter"* ) ]]; then
+    runs+=("$args")
+  fi
+done <<< "$listing"
+if [[ ${#runs[@]} -eq 0 ]]; then
+  echo "no bench run matches '$filter'"
+  exit 1
+fi
 
+tests/bench/files.sh > "$build/files.f"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --top-module hopacq_tb -j 3 --Mdir "$build/obj" -o hopacq_tb \
   -f "$build/files.f" > "$build/logs/build.log" 2>&1 || {
@@ -24,7 +37,6 @@ failed=0
 total_start=$(date +%s.%N)
 for args in "${runs[@]}"; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-  [[ -z "$filter" || "$name" == *"$filter"* ]] || continue
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
