@@ -25,8 +25,9 @@ include tools/reset_x.mk
 include scripts/unit_equivalence.mk
 include scripts/macro_clocks.mk
 include scripts/speed_gap.mk
+include scripts/routed_layout.mk
 
-.PHONY: help FORCE cases check-cases test-model bench coverage mutants mutant-proofs test-mutant-proofs early route-all scan-shift-all \
+.PHONY: help FORCE cases check-cases test-model test-bench-runs bench coverage mutants mutant-proofs test-mutant-proofs early route-all scan-shift-all \
         check-floorplan-all check-floorplan-final-all scan-chains-all test-scan-chains equivalence-all own-checks \
         test-own-checks correlation-records power-tables signoff ci $(SIGNOFF_GRADES:%=signoff-grade-%)
 
@@ -43,6 +44,7 @@ help:
 	@echo "make route-all       both levels to GDS, with the partition's routed views"
 	@echo "make scan-shift-all  shift through every scan chain of both final netlists"
 	@echo "make early           sign-off constraint check on both placed levels"
+	@echo "make routed-layout   router violations, open nets and slack of both routed levels (also test-routed-layout)"
 	@echo "make equivalence-all equivalence of both final netlists with the RTL"
 	@echo "make unit-equivalence  each clock-gated unit against its release 1.3 RTL (also base-rtl, check-base-rtl, test-unit-equivalence)"
 	@echo "make gate-proofs     proofs of the RTL's checks of held values behind clock gates (also test-gate-proofs)"
@@ -77,6 +79,10 @@ bench:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq_corr-bench
 	$(SIGNOFF) run signoff/hopacq.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq-bench
 	tests/bench/run.sh long_dwell
+
+test-bench-runs:
+	@mkdir -p build/checks
+	python3 -m pytest -q -p no:cacheprovider --basetemp=build/checks/bench_runs tests/test_bench_runs.py
 
 coverage:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/hopacq_corr-coverage
@@ -181,6 +187,6 @@ signoff-grade-$1:
 endef
 $(foreach grade,$(SIGNOFF_GRADES),$(eval $(call grade_rule,$(grade))))
 
-ci: test-model check-cases kit-views test-kit-views bench coverage mutants mutant-proofs route-all scan-chains-all scan-shift-all check-floorplan-all \
-    check-floorplan-final-all early equivalence-all reset-x test-own-checks unit-equivalence \
-    test-unit-equivalence gate-proofs test-gate-proofs miter-proofs test-miter-proofs
+ci: test-model check-cases kit-views test-kit-views test-bench-runs bench coverage mutants mutant-proofs route-all routed-layout \
+    test-routed-layout scan-chains-all scan-shift-all check-floorplan-all check-floorplan-final-all early equivalence-all reset-x \
+    test-own-checks unit-equivalence test-unit-equivalence gate-proofs test-gate-proofs miter-proofs test-miter-proofs

@@ -354,6 +354,39 @@ OpenRCX into ``9_finish.spef`` and times it at both corners. Sign-off reads
 the final DEF and GDS, and the equivalence proof and the scan shift simulation
 read the netlist.
 
+Checks of the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing stages count router violations, antenna nets and unrouted nets, and
+the finish stage times the layout, but no stage stops on what it finds.
+``make routed-layout`` (``scripts/routed_layout.py``) reads these reports of
+both levels and fails on any such fault that ``signoff/pending`` does not list.
+The route counts come from the last stage that routes, which is ``8_eco``, or a
+metal-only change where that is the level's final stage. The ECO stage's checks
+cover the whole layout that the finish stage saves, so ``8_droute``'s are not
+read. The slack is the flow's own, under the flow SDC, from the final stage's
+table of slack at each corner.
+
+======================  ========================================================
+Pending key             Fails on
+======================  ========================================================
+``route_drc.L``         a router violation (``8_eco_check.rpt``)
+``route_antenna.L``     a net over its antenna ratio
+``route_open.L``        a net without wire, or a wiring fault of the
+                        ``route_checks`` hook
+``route_setup.L.C``     negative setup slack at corner ``C`` (``slow``, ``fast``)
+``route_hold.L.C``      negative hold slack at corner ``C``
+======================  ========================================================
+
+``L`` is the level. The check also fails when a report or its corner table is
+missing, when a line cannot be parsed, when the check report lists another
+number of violations than the route report counts, and when the worst endpoint
+of the setup or hold report differs from the corner table by more than the
+report's 10 ps rounding. A pending key that starts with ``route_`` must name an
+item above, and a listed item that passes is a fault of the list. The result
+goes to ``build/checks/routed/routed_layout.txt``. ``make test-routed-layout``
+runs the check on spoiled copies of both levels' reports.
+
 Views
 ~~~~~
 
