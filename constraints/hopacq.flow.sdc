@@ -9,6 +9,14 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ctrl -period [expr {2 * $core_period}] [get_ports clk_ctrl]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# the chip keeps the two clock pins within 0.25 ns of each other, in either order (integration
+# notes, Clocks and resets), so every path between the two clocks takes that skew on top of the
+# uncertainty, for setup and for hold
+set pin_skew 0.25
+foreach {launch capture} {clk_core clk_ctrl clk_ctrl clk_core} {
+    set_clock_uncertainty -setup [expr {0.2 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {0.05 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
