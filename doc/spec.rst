@@ -277,7 +277,8 @@ lands after port A's read of it, never in the same cycle. The channel of word
 (a+1) mod 256 is taken from the next read in the pipeline, and word 0's channel
 is kept from the start of the sweep for a = 255.
 
-``LEAK`` is at most 10. The fixed point of the update is about
+``LEAK`` is at most 10. A sweep reads ``LEAK`` at each hop, so a write during a
+sweep applies from a hop of that sweep on. The fixed point of the update is about
 metric·2^LEAK < 65536·1024 = 2^26, so scores never wrap. With ``LEAK`` at most
 10 the largest result is exactly 2^26 - 1 even from a full-scale score written
 over AXI4-Lite, so the saturation is a guard that never acts.
@@ -353,8 +354,8 @@ A sweep runs at a dwell end when ``ENG_EN`` was set, the channelizer was
 running and ``HOLD`` was clear when ``dwell_end`` was issued. Every dwell end
 with ``HOLD`` set counts as skipped, whatever the enables. A dwell end with
 ``HOLD`` set skips its sweep, so the scores stay still for a consistent
-read-back. The first dwell end with ``HOLD`` clear after one or more skipped
-sweeps runs a clear sweep instead: it writes zero into every score (the channels
+read-back. The first dwell end that starts a sweep after one or more skipped
+ones runs a clear sweep instead: it writes zero into every score (the channels
 are kept) and empties the followed list, and sends no command. The next dwell
 runs a normal sweep. A node keeps hopping while the schedule is held, so old
 scores would point at old hops and could send false commands.
