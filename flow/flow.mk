@@ -179,8 +179,8 @@ $(BUILD_DIR)/$1/5s_scan.odb: $(BUILD_DIR)/$1/stamps/5s_scan.sha
 
 $(BUILD_DIR)/$1/5s_scan.def: $(BUILD_DIR)/$1/5s_scan.odb ;
 
-$(call corner_stage,$1,6_cts,5s_scan,flow/$1/macro_clocks.txt)
-$(call corner_stage,$1,7_groute,6_cts,flow/scripts/route_capacity.tcl)
+$(call corner_stage,$1,6_cts,5s_scan,flow/$1/macro_clocks.txt $(STAGE_HOOK_FILES))
+$(call corner_stage,$1,7_groute,6_cts,flow/scripts/route_capacity.tcl $(STAGE_HOOK_FILES))
 $(call corner_stage,$1,8_droute,7_groute,flow/scripts/route_capacity.tcl $(STAGE_HOOK_FILES))
 $(call corner_stage,$1,8_eco,8_droute,flow/scripts/route_capacity.tcl $(STAGE_HOOK_FILES))
 $(call corner_stage,$1,9_finish,8_eco)

@@ -47,6 +47,11 @@ set macro_clock_rounds 6
 # maximum wire RC of sign-off's slow corner, which is about 11% over nominal.
 set setup_margin_cts 0.1
 set setup_margin_groute 0.05
+# Setup repair after global route sizes only the cells of failing paths. Sized all together, the
+# cells of paths that met grew with them: 11,547 cells resized and 3.0% of utilization added for
+# 71 failing ends. The clock tree stage still sizes all together, since its failing ends include
+# the scan enable's tree, which only that repair builds
+set repair_failing_paths_only {7_groute}
 set hold_margin 0.1
 set cap_margin 20
 set slew_margin 10

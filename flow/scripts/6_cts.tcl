@@ -1,5 +1,6 @@
 set started [clock seconds]
 source flow/scripts/setup.tcl
+source flow/scripts/hooks.tcl
 source flow/scripts/corners.tcl
 
 read_db $build_dir/5s_scan.odb
@@ -81,9 +82,16 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
         set net [$iterm getNet]
         set driver [net_driver $net]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        # the next level up with room under the fanout limit, past full nets
         set parent [[[$driver getInst] findITerm A] getNet]
-        if {[llength [$parent getITerms]] > $cts_cluster_size} continue
         set parent_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+        while {[llength [$parent getITerms]] > $cts_cluster_size} {
+            set upper [net_driver $parent]
+            if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} break
+            set parent [[[$upper getInst] findITerm A] getNet]
+            set parent_arrival [get_property [get_pins [[$upper getInst] getName]/A] arrival_max_rise]
+        }
+        if {[llength [$parent getITerms]] > $cts_cluster_size} continue
         if {$registers - $parent_arrival > $lead_max} continue
 
         $iterm disconnect
@@ -112,12 +120,12 @@ report_clock_skew -hold >> $build_dir/reports/6_cts_skew.rpt
 
 # repair at both corners
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin_cts
+repair_setup $setup_margin_cts 6_cts
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 # hold repair may spend setup slack down to zero (the buffers it adds sit on
 # paths with little setup slack); a second setup pass brings the margin back
 # before global route, so that routing starts from a tree that meets it
-repair_timing -setup -setup_margin $setup_margin_cts
+repair_setup $setup_margin_cts 6_cts
 restore_port_buffers
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
 set started [clock seconds]
 source flow/scripts/setup.tcl
+source flow/scripts/hooks.tcl
 source flow/scripts/corners.tcl
 
 read_db $build_dir/6_cts.odb
@@ -55,7 +56,7 @@ close $out
 # Repair ends here, since the routed stages only check. Hold repair keeps the setup margin, which
 # detailed routing and extraction have to leave to the eco stage's own margin.
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin_groute
+repair_setup $setup_margin_groute 7_groute
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_groute
 restore_port_buffers
 detailed_placement
