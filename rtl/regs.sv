@@ -118,6 +118,15 @@ module regs
                     || address[15:10] == COEF_BASE[15:10]
                     || address[15:12] == BANK_BASE[15:12];
 
+  // The readies are high in the first cycle of DECODE, and the access is carried out
+  // only if the valids are still high at its end. A master whose reset has begun may
+  // drop them before that handshake.
+  logic dropped;
+  logic taken;
+
+  assign dropped = (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) || (s_axi_arready && !s_axi_arvalid);
+  assign taken = state == DECODE && !dropped;
+
   // decode outcome
   logic strobe_error;
   logic core_refused;
@@ -131,8 +140,8 @@ module regs
   assign strobe_error = req_write && !strobe_full;
   assign core_refused = core_select && !core_ready_sampled;
   assign aligned = ack_toggle_sampled == req_toggle;
-  assign decode_done = state == DECODE && (!core_select || strobe_error || core_refused);
-  assign request_start = state == DECODE && core_select && !strobe_error && core_ready_sampled && aligned;
+  assign decode_done = taken && (!core_select || strobe_error || core_refused);
+  assign request_start = taken && core_select && !strobe_error && core_ready_sampled && aligned;
   assign core_done = state == CORE_WAIT && (!core_ready_sampled || aligned);
   assign respond = decode_done || core_done;
 
@@ -176,7 +185,7 @@ module regs
       end
       if (accept_write || accept_read) begin
         state <= DECODE;
-      end else if (respond) begin
+      end else if (respond || dropped) begin
         state <= IDLE;
       end else if (request_start) begin
         state <= CORE_WAIT;
@@ -251,7 +260,7 @@ module regs
   logic       ctrl_write;
   logic [3:0] leak_limited;
 
-  assign ctrl_write = state == DECODE && ctrl_select && req_write && strobe_full;
+  assign ctrl_write = taken && ctrl_select && req_write && strobe_full;
   assign leak_limited = req_wdata[3:0] > 4'(MAX_LEAK) ? 4'(MAX_LEAK) : req_wdata[3:0];
 
   always_ff @(posedge clk) begin

@@ -1587,6 +1587,7 @@ module hopacq_tb;
       fail($sformatf("ID read held through the control reset answered %s %08x", response_name(resp), data));
     samples_stop = 1'b1;
     core_wait(16);
+    test_control_reset_cuts();
   endtask
 
   // one access left running in the background
@@ -1742,6 +1743,145 @@ module hopacq_tb;
         end
       end
     end
+  endtask
+
+  // Transfers cut by a control reset. The slave sees rst_ctrl_n through its synchronizer,
+  // so it is held in reset from the third control edge that samples the pin low to the
+  // third that samples it high.
+  bit cut_watch = 1'b0;
+  int cut_low_edges = 0;
+  int cut_high_edges = 0;
+  bit cut_write_taken = 1'b0;
+  bit cut_read_taken = 1'b0;
+
+  always @(posedge clk_ctrl) begin
+    if (cut_watch) begin
+      if (cut_low_edges >= 3 && cut_high_edges <= 3
+          && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) !== 1'b0)
+        fail("ready or valid raised while the control reset holds the slave");
+      if (s_axi_bvalid === 1'b1 && !cut_write_taken)
+        fail("bvalid raised for a write whose handshake did not take place");
+      if (s_axi_rvalid === 1'b1 && !cut_read_taken)
+        fail("rvalid raised for a read whose handshake did not take place");
+      if ((s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) === 1'b1)
+        cut_write_taken = 1'b1;
+      if ((s_axi_arvalid && s_axi_arready) === 1'b1)
+        cut_read_taken = 1'b1;
+      if (rst_ctrl_n === 1'b0)
+        cut_low_edges++;
+      else if (cut_low_edges > 0)
+        cut_high_edges++;
+    end
+  end
+
+  // The valids are first sampled at control edge C0, the readies follow at C1, and
+  // rst_ctrl_n is first sampled low at C0 (cut 0) or C1 (cut 1). An asynchronous master
+  // drops its valids as the pin falls, a synchronous one after the first control edge
+  // that samples it low.
+  task automatic cut_access(bit write, logic [15:0] addr, logic [31:0] data, int cut, bit synchronous,
+                            output bit taken);
+    axi_acquire();
+    @(posedge clk_ctrl);
+    @(negedge clk_core);
+    cut_low_edges = 0;
+    cut_high_edges = 0;
+    cut_write_taken = 1'b0;
+    cut_read_taken = 1'b0;
+    cut_watch = 1'b1;
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'b1111;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+    @(negedge clk_core);
+    if (cut == 1) begin
+      @(posedge clk_ctrl);
+      @(negedge clk_core);
+    end
+
+    fork
+      pulse_ctrl_reset(CTRL_RESET_CYCLES);
+      begin
+        if (synchronous) begin
+          @(posedge clk_ctrl);
+          @(negedge clk_core);
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    join
+    ctrl_wait(6);
+
+    cut_watch = 1'b0;
+    taken = write ? cut_write_taken : cut_read_taken;
+    idle_write_channels();
+    idle_read_channel();
+    axi_release();
+  endtask
+
+  // every access type, with a word that a control reset keeps wherever there is one
+  task automatic test_control_reset_cuts();
+    logic [15:0] targets [5];
+    logic [15:0] addr;
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] data;
+    int coef_addr;
+    int handshakes;
+    bit taken;
+
+    phase = "control reset cuts";
+    coef_addr = first_setup_address(COEF_BASE, COEF_BASE + 16'h3fc);
+    if (coef_addr < 0) begin
+      fail("case setup writes no coefficient");
+      return;
+    end
+    write_expect(REG_CTRL, 32'h0, OKAY, "channelizer stop");
+    wait_status(STATUS_CHZ_RUN, 1'b0, 2000, "channelizer stop");
+    wait_status(STATUS_SWEEP, 1'b0, 2000, "engine stop");
+    targets[0] = bank_address(1, 77);
+    targets[1] = 16'(coef_addr);
+    targets[2] = partition_address(0, PART_PRE_LO);
+    targets[3] = REG_DWELL_LEN;
+    targets[4] = REG_FRAMES;
+
+    handshakes = 0;
+    for (int t = 0; t < 5; t++) begin
+      for (int write = 1; write >= 0; write--) begin
+        for (int synchronous = 0; synchronous < 2; synchronous++) begin
+          for (int cut = 0; cut < 2; cut++) begin
+            addr = targets[t];
+            phase = $sformatf("%s of %04x cut at C%0d, %s master", write ? "write" : "read", addr, cut,
+                              synchronous ? "synchronous" : "asynchronous");
+            if (t < 3) begin
+              old = random_word();
+              write_expect(addr, old, OKAY, "word before the cut");
+            end else begin
+              read_value(addr, old, "word before the cut");
+            end
+            data = ~old;
+            cut_access(write, addr, data, cut, synchronous, taken);
+            if (taken)
+              handshakes++;
+            read_value(addr, value, "word after the cut");
+            if (addr == REG_DWELL_LEN)
+              old = 32'd8;
+            if (!taken && value !== old)
+              fail($sformatf("%s of %04x with no handshake changed the word from %08x to %08x",
+                             write ? "write" : "read", addr, old, value));
+            else if (taken && value !== old && !(write && value === data))
+              fail($sformatf("word %04x reads %08x, neither %08x nor the written %08x", addr, value, old, data));
+          end
+        end
+      end
+    end
+    note($sformatf("%0d of %0d cut transfers had their handshake", handshakes, 8 * 5));
   endtask
 
   task automatic check_decode_error(logic [15:0] addr);
