@@ -203,7 +203,7 @@ module regs
     end else if (state == DECODE) begin
       response <= decode_response;
       s_axi_rdata <= ctrl_select && !strobe_error ? ctrl_read_data : '0;
-    end else if (state == CORE_WAIT && !core_ready_sampled) begin
+    end else if (state == CORE_WAIT && !core_ready_sampled && !aligned) begin
       response <= SLVERR;
       s_axi_rdata <= '0;
     end else if (state == CORE_WAIT && !aligned) begin

@@ -197,6 +197,9 @@ module regs_core
 
   assign unit_ack = coef_access ? coef_ack : bank_ack;
 
+  // A coefficient write is answered in the cycle in which the filter writes the RAM,
+  // which it refuses under the same CHZ_EN, so that a core reset cannot fall between the
+  // write and its answer.
   always_comb begin
     finish = 1'b0;
     finish_data = counter_value;
@@ -204,7 +207,9 @@ module regs_core
     case (state)
       START: begin
         finish = (!partition_access && !coef_access && !bank_access)
-              || (partition_access && command_write && !stopped);
+              || (partition_access && command_write && !stopped)
+              || (coef_access && command_write);
+        finish_error = coef_access && ctrl_chz_en;
       end
       PART_APPLY: begin
         finish = 1'b1;
@@ -288,14 +293,13 @@ module regs_core
     end
   end
 
+  // The answer holds through a core reset, so that an access finished in the last cycle
+  // before it still reaches the control side, which takes an answer before a fall of
+  // core_ready. Once the reset ends, the toggle follows req_toggle again.
   logic ack_error;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_toggle <= 1'b0;
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-    end else begin
+    if (rst_n) begin
       if (sync_mode) begin
         ack_toggle <= req_toggle;
       end else if (finish) begin

@@ -1507,6 +1507,7 @@ module hopacq_tb;
     end
     samples_stop = 1'b1;
     core_wait(16);
+    test_core_reset_cuts();
   endtask
 
   // control reset alone
@@ -1882,6 +1883,89 @@ module hopacq_tb;
       end
     end
     note($sformatf("%0d of %0d cut transfers had their handshake", handshakes, 8 * 5));
+  endtask
+
+  // a core reset first sampled at every core cycle from before the handshake of a
+  // core-side access to after its response, with words that the reset keeps (kept)
+  // or clears
+  task automatic sweep_core_reset(bit write, logic [15:0] addr, bit kept, string what);
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] written;
+    int duration;
+    int start;
+    string answers;
+
+    phase = $sformatf("core reset over a %s %s", what, write ? "write" : "read");
+    old = 32'h0;
+    if (kept) begin
+      read_value(addr, old, "word before the sweep");
+    end else if (!write) begin
+      old = random_word();
+      write_expect(addr, old, OKAY, "word before the sweep");
+    end
+    @(posedge clk_ctrl);
+    @(negedge clk_core);
+    start = core_cycle;
+    start_access(write, addr, old);
+    wait_access_done();
+    duration = core_cycle - start;
+    if (access_resp != OKAY || (!write && access_data !== old)) begin
+      fail($sformatf("%s %s answered %s %08x", what, write ? "write" : "read", response_name(access_resp), access_data));
+      return;
+    end
+
+    // the valids are offered half a cycle after a control edge, so the handshake is four
+    // core edges later, and the reset is first sampled offset + 1 edges after the offer
+    for (int offset = 0; offset <= duration + 2; offset++) begin
+      phase = $sformatf("core reset first sampled at H%s%0d of a %s %s", offset < 3 ? "-" : "+",
+                        offset < 3 ? 3 - offset : offset - 3, what, write ? "write" : "read");
+      if (!kept && !write) begin
+        old = random_word();
+        write_expect(addr, old, OKAY, "word before the reset");
+      end
+      written = random_word();
+      @(posedge clk_ctrl);
+      @(negedge clk_core);
+      start_access(write, addr, written);
+      core_wait(offset);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      wait_access_done();
+      wait_core_ready_after(core_reset_release, phase);
+      read_value(addr, value, "word after the core reset");
+      if (access_resp != OKAY && access_resp != SLVERR)
+        fail($sformatf("%s answered %s", what, response_name(access_resp)));
+      else if (!write && access_resp == OKAY && access_data !== old)
+        fail($sformatf("%s read answered OKAY with %08x, expected %08x", what, access_data, old));
+      else if (!write && access_resp == SLVERR && access_data !== 32'h0)
+        fail($sformatf("%s read answered SLVERR with %08x", what, access_data));
+      else if (kept && write && access_resp == OKAY && value !== written)
+        fail($sformatf("%s write answered OKAY, word reads %08x, expected %08x", what, value, written));
+      else if (kept && write && access_resp == SLVERR && value !== old)
+        fail($sformatf("%s write answered SLVERR, word reads %08x, expected %08x", what, value, old));
+      else if (kept && !write && value !== old)
+        fail($sformatf("%s read changed the word from %08x to %08x", what, old, value));
+      else if (!kept && value !== 32'h0)
+        fail($sformatf("%s reads %08x after the core reset, expected 0", what, value));
+      old = kept ? value : 32'h0;
+      answers = {answers, access_resp == OKAY ? "O" : access_resp == SLVERR ? "S" : "?"};
+    end
+    note($sformatf("%s %s with the core reset first sampled at H-3 to H+%0d answered %s (O OKAY, S SLVERR)",
+                   what, write ? "write" : "read", duration - 1, answers));
+  endtask
+
+  task automatic test_core_reset_cuts();
+    int coef_addr;
+    coef_addr = first_setup_address(COEF_BASE, COEF_BASE + 16'h3fc);
+    if (coef_addr < 0) begin
+      fail("case setup writes no coefficient");
+      return;
+    end
+    read_expect(REG_CTRL, 0, CTRL_CHZ_EN, OKAY, "CHZ_EN clear before the core reset sweeps");
+    sweep_core_reset(1'b1, 16'(coef_addr), 1'b1, "coefficient");
+    sweep_core_reset(1'b0, 16'(coef_addr), 1'b1, "coefficient");
+    sweep_core_reset(1'b1, bank_address(3, 140), 1'b0, "family bank");
+    sweep_core_reset(1'b0, bank_address(3, 140), 1'b0, "family bank");
   endtask
 
   task automatic check_decode_error(logic [15:0] addr);
