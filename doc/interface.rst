@@ -67,10 +67,14 @@ test and tracking.
 AXI4-Lite
 ~~~~~~~~~
 
-The slave handles one transaction at a time. A write is accepted when
-``s_axi_awvalid`` and ``s_axi_wvalid`` are both high (``s_axi_awready`` and
-``s_axi_wready`` rise together for one cycle), a read when ``s_axi_arvalid`` is
-high. If a write and a read are both offered while the slave is idle, the write
+The slave handles one transaction at a time. A write is taken when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and ``s_axi_awready`` and
+``s_axi_wready`` then rise together for one cycle. A read is taken when
+``s_axi_arvalid`` is high, and ``s_axi_arready`` then rises for one cycle. The
+access is carried out only at its handshake, the edge that ends that cycle. If
+the valids have fallen by then, which a master may do only when its reset
+begins, no transfer takes place and the access has no effect and no response.
+If a write and a read are both offered while the slave is idle, the write
 is taken first. The next transaction is accepted only after the response of the
 last one has been taken. Only word accesses are supported: a write whose
 ``s_axi_wstrb`` is not 4'b1111 has no effect and answers SLVERR. The low two
@@ -208,14 +212,26 @@ A core reset alone stops the channelizer, the partitions and the engine, empties
 the retune queue (``rt_valid`` falls), clears the counters and starts the
 initialization sweep. ``CTRL`` keeps its other bits but ``CHZ_EN`` and
 ``ENG_EN`` are cleared. A pending AXI4-Lite access to a core register or window
-completes with SLVERR, and accesses to them answer SLVERR until ``CORE_READY``
-is set. Accesses to control registers go on normally.
+completes with SLVERR and has no effect, unless the core domain finished it
+before the reset, in which case it answers as it would have without the reset.
+A coefficient write is finished in the cycle in which the RAM is written, so
+the coefficient RAM, which the reset keeps, holds the writes that answered OKAY
+and no other. The counters, the partition registers and the family banks are
+cleared by the reset whatever the answer. Accesses to core registers and windows
+answer SLVERR until ``CORE_READY`` is set. Accesses to control registers go on
+normally.
 
-A control reset alone stops the AXI4-Lite slave (no ready or valid is raised
-while it lasts) and returns every control register to its reset value, so the
-channelizer and the engine stop. The core domain drops a request that it has
-not yet started. A family-bank access that was already waiting for the end of a
-sweep is still carried out, and its answer is discarded.
+The control reset reaches the register block through its synchronizer, so the
+AXI4-Lite slave is held in reset from the third control edge that samples
+``rst_ctrl_n`` low to the third that samples it high, and raises no ready or
+valid in that time. A master in reset holds its valids low from the first
+control edge that samples ``rst_ctrl_n`` low, so no handshake takes place after
+that edge, and a ready or valid that the slave raised before its own reset is
+cleared by it. The control reset also returns every control register to its
+reset value, so the channelizer and the engine stop. The core domain drops a
+request that it has not yet started. A family-bank access that was already
+waiting for the end of a sweep is still carried out, and its answer is
+discarded.
 
 With both resets asserted together, each domain does what it does alone.
 
@@ -225,7 +241,9 @@ initializing, each side copies the other side's toggle into its own last-seen
 copy without raising an event, and the register block accepts no new access to
 a core register or window until both sides agree again. So a reset of one
 domain never replays an old access or completes a later one with a stale
-answer.
+answer. The core domain holds its completion toggle and answer through its own
+reset, and the register block takes an answer that has arrived before it acts
+on the fall of ``CORE_READY``.
 
 Conflicts and their outcome
 ---------------------------
