@@ -94,3 +94,15 @@ plusargs = ["+test=long_dwell"]
 [[fault]]
 patch = "tests/faults/rt_queue_release_1_2.patch"
 fails = "bench"
+
+# release 1.5's register block, which acted on an access whose handshake had not taken place,
+# must fail the bench's control reset cuts
+[[fault]]
+patch = "tests/faults/axi_handshake_release_1_5.patch"
+fails = "bench"
+
+# release 1.5's core side, which answered SLVERR to a coefficient write that a core reset met
+# after the RAM write, must fail the bench's core reset sweeps
+[[fault]]
+patch = "tests/faults/core_answer_release_1_5.patch"
+fails = "bench"
