@@ -30,7 +30,41 @@ module corr_dwell
     end
   end
 
-  // first use of a channel in a dwell reads zero
+  // correlations of each channel in each dwell, saturating at 63: only a correlation whose 64
+  // samples all belong to its dwell counts, so a channel's metric holds no sample of the last hop
+  logic [1:0][15:0][5:0] seen;
+  logic [5:0]            seen_now;
+  logic                  counted;
+  logic                  seen_clk;
+
+  assign seen_now = seen[result_parity][result_chan];
+
+  clock_gate u_seen_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (dwell_end || hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (seen_clk)
+  );
+
+  always_ff @(posedge seen_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen    <= '0;
+      counted <= 1'b0;
+    end else begin
+      if (dwell_end) begin
+        seen[!dwell_parity] <= '0;
+      end
+      if (hold_load) begin
+        if (seen_now != 6'd63) begin
+          seen[result_parity][result_chan] <= seen_now + 6'd1;
+        end
+        counted <= (seen_now == 6'd63);
+      end
+    end
+  end
+
+  // first counted correlation of a channel in a dwell reads zero
   logic [1:0][15:0] fresh_flags;
   logic             fresh;
 
@@ -42,7 +76,7 @@ module corr_dwell
       if (dwell_end) begin
         fresh_flags[!dwell_parity] <= '1;
       end
-      if (hold_load) begin
+      if (hold_load && (seen_now == 6'd63)) begin
         fresh_flags[result_parity][result_chan] <= 1'b0;
         fresh                                   <= fresh_flags[result_parity][result_chan];
       end
@@ -62,8 +96,8 @@ module corr_dwell
     .clk   (clk),
     .rst_n (rst_n),
     .scan_en (scan_en),
-    .read  (dwell_read && !fresh),
-    .write (dwell_write),
+    .read  (dwell_read && counted && !fresh),
+    .write (dwell_write && counted),
     .addr  (ram_addr),
     .wdata (total),
     .rdata (ram_rdata)
@@ -99,7 +133,7 @@ module corr_dwell
       clock_gate u_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (clear || (dwell_write && (result_parity == 1'(p)) && (result_chan == 4'(c)))),
+        .enable    (clear || (dwell_write && counted && (result_parity == 1'(p)) && (result_chan == 4'(c)))),
         .scan_en   (scan_en),
         .gated_clk (maximum_clk)
       );
