@@ -41,6 +41,13 @@ def prototype_filter():
     return lowpass.reshape(8, 64)[:, ::-1].ravel()
 
 
+def pass_filter():
+    """Coefficients that pass the input unchanged: h[k] = 2048 for k = 0..63, every other tap 0."""
+    h = np.zeros(model.NUM_TAPS, dtype=np.int64)
+    h[:model.FRAME_LEN] = 2048
+    return h
+
+
 def family_tables(rng):
     tables = np.zeros((model.NUM_FAMILIES, model.HOPS_PER_FAMILY), dtype=np.int64)
     for family in range(model.NUM_FAMILIES):

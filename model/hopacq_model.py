@@ -255,6 +255,12 @@ def excess(mag, thr):
     return np.where(mag > thr, mag - thr, 0)
 
 
+def counted(position):
+    """Whether the correlation of a channel's sample at position 0, 1, ... of its dwell
+    enters the dwell energy: only once its window holds no sample of an earlier dwell."""
+    return position >= PREAMBLE_LEN - 1
+
+
 # hypothesis engine
 
 def leak_value(data):
@@ -539,6 +545,8 @@ class Receiver:
                 energy = energy_update(energy, y_re[frame], y_im[frame])
                 window_re = history_re[frame:frame + PREAMBLE_LEN].T
                 window_im = history_im[frame:frame + PREAMBLE_LEN].T
+                if not counted(frame - dwell * dwell_len):
+                    continue
                 c_re, c_im = correlate(window_re, window_im, ref_cs, ref_sn)
                 mag = magnitude(c_re, c_im)
                 thr = threshold(energy, cfar_scale)[:, None]

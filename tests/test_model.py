@@ -214,6 +214,60 @@ def test_energy_threshold_excess():
     assert list(model.excess(np.array([5, 1200, 1201]), np.array([10, 1200, 1200]))) == [0, 0, 1]
 
 
+# dwell metrics
+
+PRE_LO, PRE_HI = 0x8F3A52C1, 0x1D6E94B7
+
+
+def lone_preamble(dwell_len, dwells, channel=9, amplitude=1100):
+    """Channel samples and per-dwell metrics of a node that sends the preamble once, in
+    frames 0 to 63 on one channel, through the filter that passes the input unchanged."""
+    signs = model.preamble_signs(PRE_LO, PRE_HI)
+    n = np.arange(64 * (dwell_len * dwells + 1))
+    frame = n // 64
+    symbol = np.where(frame < 64, signs[np.minimum(frame, 63)], 0)
+    x = np.round(symbol * amplitude * np.exp(2j * np.pi * channel * n / 64))
+    samples = np.stack([x.real, x.imag], axis=1).astype(np.int64)
+
+    receiver = model.Receiver()
+    for w, word in enumerate(model.coefficient_words(gen_cases.pass_filter())):
+        receiver.write(model.ADDR_COEF + 4 * w, word)
+    for register, value in enumerate([PRE_LO, PRE_HI, 0, 0]):
+        receiver.write(model.ADDR_PARTITION + 4 * register, value)
+    receiver.write(model.ADDR_DWELL_LEN, dwell_len)
+    receiver.write(model.ADDR_CTRL, model.CTRL_CHZ_EN)
+    metrics = [record.metrics for record in receiver.run(samples).dwells]
+
+    y_re, y_im = model.channelize(samples[:, 0], samples[:, 1], gen_cases.pass_filter())
+    return y_re[:, channel], y_im[:, channel], metrics
+
+
+def window_magnitude(y_re, y_im, last_frame):
+    """Largest bin magnitude of the correlation whose newest sample is last_frame."""
+    first = last_frame - 63
+    window_re = np.concatenate([np.zeros(max(-first, 0), dtype=np.int64), y_re[max(first, 0):last_frame + 1]])
+    window_im = np.concatenate([np.zeros(max(-first, 0), dtype=np.int64), y_im[max(first, 0):last_frame + 1]])
+    ref_cs, ref_sn = model.lane_references(PRE_LO, PRE_HI, 0, model.read_num_bins())
+    c_re, c_im = model.correlate(window_re, window_im, ref_cs, ref_sn)
+    return int(model.magnitude(c_re, c_im).max())
+
+
+def test_metric_holds_only_samples_of_its_dwell():
+    y_re, y_im, metrics = lone_preamble(64, 2)
+    assert metrics[0][9] == window_magnitude(y_re, y_im, 63) > 2000
+    assert not np.any(metrics[1])
+
+
+def test_metric_counts_from_the_64th_sample_of_the_dwell():
+    y_re, y_im, metrics = lone_preamble(70, 1)
+    assert metrics[0][9] == sum(window_magnitude(y_re, y_im, frame) for frame in range(63, 70))
+
+
+def test_dwell_shorter_than_preamble_gives_no_metric():
+    _, _, metrics = lone_preamble(63, 3)
+    assert not any(np.any(m) for m in metrics)
+
+
 # hypothesis engine
 
 def engine(num_bins=6):
