@@ -6,6 +6,7 @@ module hopacq_tb;
   localparam int MAX_SETUP = 8192;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_RETUNES = 4096;
+  localparam int MAX_NODES = 8;
   localparam int MAX_ERRORS = 10;
   localparam int AXI_TIMEOUT = 4000;
   localparam int IDLE_CYCLES = 4000;
@@ -225,6 +226,8 @@ module hopacq_tb;
   logic [47:0] retunes [0:MAX_RETUNES-1];
   logic [31:0] scores [0:1023];
   logic [31:0] partition_expected [0:3];
+  logic [15:0] nodes [0:MAX_NODES-1];
+  int node_commands [0:MAX_NODES-1];
 
   int n_samples = 0;
   int n_setup = 0;
@@ -233,6 +236,7 @@ module hopacq_tb;
   int n_scores = 0;
   int dwell_len = 1;
   int n_partition = 0;
+  int n_nodes = 0;
 
   // the command shown on the link sits in the output register, in front of the four queue entries
   localparam int RT_QUEUE_DEPTH = 4;
@@ -288,7 +292,7 @@ module hopacq_tb;
     end
     params[7] = 32'hffff_ffff;
     $readmemh({dir, "params.hex"}, params);
-    if (params[7] !== 32'h0) begin
+    if (params[7] === 32'hffff_ffff) begin
       fail($sformatf("%sparams.hex is incomplete", dir));
       finish_run();
       return;
@@ -300,16 +304,19 @@ module hopacq_tb;
     n_scores = int'(params[4]);
     dwell_len = (params[5][11:0] == 0) ? 1 : int'(params[5][11:0]);
     n_partition = int'(params[6]);
+    n_nodes = int'(params[7]);
     if (n_samples > MAX_SAMPLES || n_setup > MAX_SETUP || n_events > MAX_EVENTS ||
-        n_retunes > MAX_RETUNES || !(n_scores inside {0, 1024}) || !(n_partition inside {0, 4})) begin
-      fail($sformatf("case %s: counts out of range (%0d samples, %0d setup, %0d events, %0d retunes, %0d scores, %0d partition)",
-                     name, n_samples, n_setup, n_events, n_retunes, n_scores, n_partition));
+        n_retunes > MAX_RETUNES || !(n_scores inside {0, 1024}) || !(n_partition inside {0, 4}) ||
+        n_nodes > MAX_NODES) begin
+      fail($sformatf("case %s: counts out of range (%0d samples, %0d setup, %0d events, %0d retunes, %0d scores, %0d partition, %0d nodes)",
+                     name, n_samples, n_setup, n_events, n_retunes, n_scores, n_partition, n_nodes));
       finish_run();
       return;
     end
     if (!read_case_file({dir, "samples.hex"}, n_samples) || !read_case_file({dir, "setup.hex"}, n_setup) ||
         !read_case_file({dir, "events.hex"}, n_events) || !read_case_file({dir, "retunes.hex"}, n_retunes) ||
-        !read_case_file({dir, "scores.hex"}, n_scores) || !read_case_file({dir, "partition.hex"}, n_partition)) begin
+        !read_case_file({dir, "scores.hex"}, n_scores) || !read_case_file({dir, "partition.hex"}, n_partition) ||
+        !read_case_file({dir, "nodes.hex"}, n_nodes)) begin
       finish_run();
       return;
     end
@@ -319,14 +326,17 @@ module hopacq_tb;
     if (n_retunes > 0) $readmemh({dir, "retunes.hex"}, retunes);
     if (n_scores > 0) $readmemh({dir, "scores.hex"}, scores);
     if (n_partition > 0) $readmemh({dir, "partition.hex"}, partition_expected);
+    if (n_nodes > 0) $readmemh({dir, "nodes.hex"}, nodes);
+    for (int i = 0; i < MAX_NODES; i++)
+      node_commands[i] = 0;
     delivered_retunes = n_retunes;
     expected_rt_drops = 0;
     link_held = 1'b0;
     rt_pulse_cycle = NEVER;
     rt_pulse_command = -1;
     watchdog_limit = core_cycle + 300000 + 16 * n_samples + 80 * n_setup + 40 * n_events;
-    note($sformatf("case %s: %0d samples, %0d setup writes, %0d events, %0d retune commands, DWELL_LEN %0d",
-                   name, n_samples, n_setup, n_events, n_retunes, dwell_len));
+    note($sformatf("case %s: %0d samples, %0d setup writes, %0d events, %0d retune commands, DWELL_LEN %0d, %0d nodes",
+                   name, n_samples, n_setup, n_events, n_retunes, dwell_len, n_nodes));
   endtask
 
   task automatic load_link();
@@ -937,6 +947,56 @@ module hopacq_tb;
   int latency_max = -1;
   int latency_count = 0;
 
+  // Each node of a case with nodes is commanded exactly once, with its family, the hop after
+  // the dwell whose sweep made the command and that hop's channel. The dwell is the last one
+  // whose reports had left before the command was shown, so the link must not hold commands
+  // over a dwell end in such a case.
+  function automatic int command_dwell();
+    int dwell;
+    int boundary;
+    dwell = -1;
+    forever begin
+      boundary = 64 * ((dwell + 2) * dwell_len + 2);
+      if (boundary >= samples_sent || sample_cycle[boundary] + REPORT_DELAY >= core_cycle)
+        return dwell;
+      dwell++;
+    end
+  endfunction
+
+  function automatic void check_node_command(logic [31:0] data);
+    int dwell;
+    int family;
+    int hop;
+    int node;
+    logic [31:0] word;
+    dwell = command_dwell();
+    family = int'(data[31:30]);
+    hop = int'(data[29:22]);
+    node = -1;
+    for (int i = 0; i < n_nodes; i++)
+      if (int'(nodes[i][9:8]) == family && (int'(nodes[i][7:0]) + dwell + 1) % 256 == hop)
+        node = i;
+    if (node < 0) begin
+      fail($sformatf("command %08x of dwell %0d names family %0d hop %0d, the next hop of no node", data, dwell, family, hop));
+      return;
+    end
+    word = setup_value(bank_address(family, hop), 32'h0);
+    if (data[21:16] !== word[31:26])
+      fail($sformatf("command %08x of dwell %0d names channel %0d, hop %0d of family %0d is on channel %0d",
+                     data, dwell, data[21:16], hop, family, word[31:26]));
+    node_commands[node]++;
+    if (node_commands[node] > 1)
+      fail($sformatf("command %08x of dwell %0d commands node %0d (family %0d, first hop %0d) again",
+                     data, dwell, node, family, nodes[node][7:0]));
+  endfunction
+
+  function automatic void check_nodes_commanded();
+    for (int i = 0; i < n_nodes; i++)
+      if (node_commands[i] != 1)
+        fail($sformatf("node %0d (family %0d, first hop %0d) commanded %0d times, expected once",
+                       i, nodes[i][9:8], nodes[i][7:0], node_commands[i]));
+  endfunction
+
   function automatic void retune_taken(logic [31:0] data, bit issued_ready);
     logic [31:0] expected;
     int command;
@@ -952,6 +1012,8 @@ module hopacq_tb;
       rt_count++;
       return;
     end
+    if (n_nodes > 0)
+      check_node_command(data);
     if (rt_count >= delivered_retunes) begin
       fail($sformatf("unexpected retune command %08x, only %0d expected", data, delivered_retunes));
       rt_count++;
@@ -1108,6 +1170,8 @@ module hopacq_tb;
     end
     if (rt_count != delivered_retunes)
       fail($sformatf("%0d of %0d retune commands seen", rt_count, delivered_retunes));
+    if (rt_compare)
+      check_nodes_commanded();
 
     phase = "read-back";
     if (n_scores > 0) begin
