@@ -42,4 +42,8 @@ for args in "${runs[@]}"; do
 done
 printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"
+if [[ $((passed + failed)) -eq 0 ]]; then
+  echo "no run matches '$filter'"
+  exit 1
+fi
 [[ $failed -eq 0 ]]
