@@ -20,8 +20,8 @@ FILTER_GAIN = 8
 FILTER_CUTOFF = 1.1 / 128
 FILTER_BETA = 8.0
 
-# channel frame m carries the input samples 64(m-4)+32 to 64(m-3)+31 through the filter delay
-SYMBOL_OFFSET = 224
+# channel frame m carries the input samples 64(m-4)+32 to 64(m-3)+31 through the prototype filter
+FILTER_DELAY = 224
 
 # core cycles per AXI4-Lite access, only for the printed run-time estimate
 CYCLES_PER_ACCESS = 16
@@ -59,18 +59,24 @@ def family_tables(rng):
     return tables
 
 
-def preamble_words(rng, burst_len):
-    """Random preamble whose last burst_len symbols match no other stretch of it well."""
+def preamble_words(rng):
+    """Random preamble whose shifted copies match it least, out of 500 draws."""
     best = None
     for _ in range(500):
         bits = rng.randint(0, 2, model.PREAMBLE_LEN)
         signs = 1 - 2 * bits
-        tail = signs[-burst_len:]
-        sidelobe = max(abs(int(np.dot(tail, signs[p:p + burst_len])))
-                       for p in range(model.PREAMBLE_LEN - burst_len))
+        sidelobe = max(abs(int(np.dot(signs[p:], signs[:-p]))) for p in range(1, model.PREAMBLE_LEN))
         if best is None or sidelobe < best[0]:
             best = (sidelobe, bits)
-    word = sum(int(bit) << k for k, bit in enumerate(best[1]))
+    return bits_to_words(best[1])
+
+
+def random_preamble(rng):
+    return bits_to_words(rng.randint(0, 2, model.PREAMBLE_LEN))
+
+
+def bits_to_words(bits):
+    word = sum(int(bit) << k for k, bit in enumerate(bits))
     return word & 0xFFFFFFFF, word >> 32
 
 
@@ -80,9 +86,8 @@ class Node:
     family: int
     first_hop: int
     amplitude: float
-    offset: float
-    carrier_phase: float
-    silent: tuple = ()
+    offset: float = 0.0
+    carrier_phase: float = 0.0
 
     def hop(self, dwell):
         return (self.first_hop + dwell) % model.HOPS_PER_FAMILY
@@ -94,18 +99,18 @@ class Node:
         return lag if lag < 4 else None
 
 
-def node_signal(node, tables, signs, dwell_len, count):
+def node_signal(node, tables, signs, dwell_len, count, rng, delay=0):
+    """A node that sends the 64 preamble symbols at the start of every hop and random symbols
+    for the rest of it, one symbol per channel frame. Channel frame m carries the input
+    samples from 64m - delay on."""
     n = np.arange(count)
-    frame = (n + SYMBOL_OFFSET) // model.FRAME_LEN
-    dwell = frame // dwell_len
-    channel = tables[node.family, (node.first_hop + dwell) % model.HOPS_PER_FAMILY]
-    frequency = (channel + node.offset) / model.FRAME_LEN
-    phase = 2 * np.pi * np.cumsum(frequency) + node.carrier_phase
-    # every hop carries the last dwell_len symbols of the preamble, so the window of the
-    # channel closes on them at the last frame of the dwell
-    symbol = signs[model.PREAMBLE_LEN - dwell_len + frame % dwell_len]
-    active = ~np.isin(dwell, node.silent)
-    return node.amplitude * symbol * active * np.exp(1j * phase)
+    frame = (n + delay) // model.FRAME_LEN
+    position = frame % dwell_len
+    channel = tables[node.family, (node.first_hop + frame // dwell_len) % model.HOPS_PER_FAMILY]
+    tail = 1 - 2 * rng.randint(0, 2, frame[-1] + 1)
+    symbol = np.where(position < model.PREAMBLE_LEN, signs[np.minimum(position, model.PREAMBLE_LEN - 1)], tail[frame])
+    phase = 2 * np.pi * (channel + node.offset) * n / model.FRAME_LEN + node.carrier_phase
+    return node.amplitude * symbol * np.exp(1j * phase)
 
 
 def tone(amplitude, channel, count, phase=0.0):
@@ -178,12 +183,17 @@ class Case:
     events: list = field(default_factory=list)
     nodes: list = field(default_factory=list)
     result: object = None
+    # every node is commanded exactly once, with its next hop, and nothing else is
+    tracked: bool = False
 
-    def run(self, num_bins):
+    def simulate(self, num_bins):
         receiver = model.Receiver(num_bins)
         for addr, data in self.setup:
             receiver.write(addr, data)
-        self.result = receiver.run(self.samples, self.events)
+        return receiver.run(self.samples, self.events)
+
+    def run(self, num_bins):
+        self.result = self.simulate(num_bins)
         return self.result
 
     def label(self, family, hop, dwell):
@@ -225,168 +235,222 @@ def swept(result):
     return [record for record in result.dwells if record.sweep == "normal"]
 
 
-# cases
-
-def workload(num_bins):
-    rng = np.random.RandomState(7)
-    dwell_len, dwells = 32, 6
-    count = num_samples(dwell_len, dwells)
-    tables = family_tables(rng)
-    pre_lo, pre_hi = preamble_words(rng, dwell_len)
-    signs = model.preamble_signs(pre_lo, pre_hi)
-    nodes = [Node("A", 0, 37, 100.0, 0.003, 0.3), Node("B", 2, 200, 100.0, -0.003, 1.1)]
-    signal = sum(node_signal(node, tables, signs, dwell_len, count) for node in nodes)
-    samples = quantize(signal + noise(rng, 300.0, count))
-    setup = setup_writes(prototype_filter(), tables, [pre_lo, pre_hi, 2, 16], 3, 0, 0, dwell_len)
-    events = [(in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD)]
-    case = Case("workload", dwell_len, dwells, samples, setup, events, nodes)
-
-    # accept above every hypothesis that does not follow a node, so only the nodes are commanded
-    result = probe(case, num_bins)
-    records = swept(result)
-    false_peak = max(best_other_score(case, record) for record in records)
-    node_peak = min(max(node_scores(case, record)[node.name] for record in records) for node in nodes)
-    if node_peak <= false_peak:
-        raise RuntimeError(f"workload: nodes peak at {node_peak}, other hypotheses at {false_peak}")
-    accept = (false_peak + node_peak) // 2
-    probe(case, num_bins, accept, accept // 4)
-    if sorted(label.split(":")[1] for label in case.command_labels()) != ["A", "B"]:
-        raise RuntimeError(f"workload: commands {case.command_labels()}")
-    return case
+def node_faults(case, result):
+    """Commands that name no node's next hop and its channel, and nodes not commanded once."""
+    faults = []
+    counts = {node.name: 0 for node in case.nodes}
+    for dwell, word in result.commands:
+        family, hop, channel = word >> 30, (word >> 22) & 0xFF, (word >> 16) & 0x3F
+        nodes = [node for node in case.nodes if node.family == family and node.hop(dwell + 1) == hop]
+        if not nodes or channel != result.channels[family, hop]:
+            faults.append(f"dwell {dwell} commands family {family} hop {hop} channel {channel}")
+        else:
+            counts[nodes[0].name] += 1
+    faults += [f"node {name} commanded {count} times" for name, count in counts.items() if count != 1]
+    return faults
 
 
-def multi_node(num_bins):
-    rng = np.random.RandomState(33)
-    dwell_len, dwells = 32, 6
-    count = num_samples(dwell_len, dwells)
-    tables = family_tables(rng)
-    pre_lo, pre_hi = preamble_words(rng, dwell_len)
-    signs = model.preamble_signs(pre_lo, pre_hi)
-    nodes = [Node("A", 1, 10, 100.0, 0.002, 2.0), Node("B", 1, 150, 100.0, 0.002, 0.4)]
-    signal = sum(node_signal(node, tables, signs, dwell_len, count) for node in nodes)
-    samples = quantize(signal + noise(rng, 300.0, count))
-    setup = setup_writes(prototype_filter(), tables, [pre_lo, pre_hi, 4, 18], 3, 0, 0, dwell_len)
-    events = [(in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD)]
-    case = Case("multi_node", dwell_len, dwells, samples, setup, events, nodes)
-
-    # both nodes cross the threshold in the same sweep, and nothing else ever does
-    result = probe(case, num_bins)
-    records = swept(result)
-    false_peak = max(best_other_score(case, record) for record in records)
-    for index, record in enumerate(records[:-1]):
-        both = min(node_scores(case, record).values())
-        earlier = max([max(node_scores(case, r).values()) for r in records[:index]], default=0)
-        low = max(false_peak, earlier)
-        if both > low:
-            accept = (low + both) // 2
-            break
-    else:
-        raise RuntimeError("multi_node: the two nodes never cross together")
-    result = probe(case, num_bins, accept, accept // 4)
-    labels = case.command_labels()
-    expected = [{f"{record.dwell}:A", f"{record.dwell + 1}:B"}, {f"{record.dwell}:B", f"{record.dwell + 1}:A"}]
-    if set(labels) not in expected or len(labels) != 2:
-        raise RuntimeError(f"multi_node: commands {labels}")
-
-    # the node commanded first is still accepted in the next sweep but is followed
-    first = labels[0].split(":")[1]
-    if node_scores(case, result.dwells[record.dwell + 1])[first] < accept:
-        raise RuntimeError("multi_node: the first node is no longer accepted")
-    return case
-
-
-def saturation(num_bins):
-    dwell_len, dwells = 4, 26
-    count = num_samples(dwell_len, dwells)
-    samples = quantize(tone(2047.0, 0, count))
-    # families 0 to 2 keep channel 0 from the initialization sweep, family 3 visits the
-    # empty channel 32 at every third hop
-    tables = np.zeros((model.NUM_FAMILIES, model.HOPS_PER_FAMILY), dtype=np.int64)
-    tables[3] = np.where(np.arange(model.HOPS_PER_FAMILY) % 3 == 2, 32, 0)
-    setup = setup_writes(prototype_filter(), tables, [0, 0, 0, 0], 1, 120000, 0, dwell_len, families=[3])
-    events = [(in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD)]
-    case = Case("saturation", dwell_len, dwells, samples, setup, events)
-    case.run(num_bins)
-
-    fixed_point = 2 * 65535
-    if not np.all(case.result.scores[:3] == fixed_point):
-        raise RuntimeError("saturation: families 0 to 2 did not reach the fixed point")
-    return case
-
-
-def config_traffic(num_bins):
-    rng = np.random.RandomState(1004)
-    dwell_len, dwells = 8, 10
-    count = num_samples(dwell_len, dwells)
-    tables = family_tables(rng)
-    pre_lo, pre_hi = preamble_words(rng, dwell_len)
-    signs = model.preamble_signs(pre_lo, pre_hi)
-    nodes = [Node("A", 3, 90, 500.0, 0.004, 0.7), Node("B", 0, 12, 500.0, -0.004, 2.5)]
-    signal = sum(node_signal(node, tables, signs, dwell_len, count) for node in nodes)
-    samples = quantize(signal + noise(rng, 100.0, count))
-
-    # start with a wrong preamble and a scale that hides every correlation
-    wrong_lo, wrong_hi = ~pre_lo & 0xFFFFFFFF, pre_hi ^ 0x5A5A5A5A
-    setup = setup_writes(prototype_filter(), tables, [wrong_lo, wrong_hi, 12, 255], 4, model.SCORE_MAX, 0, dwell_len)
-    events = [
-        (in_dwell(1, dwell_len), *partition_write(model.REG_CFAR_SCALE, 0xFFFFFF0C)),
-        (in_dwell(3, dwell_len, 380), *partition_write(model.REG_PRE_LO, pre_lo)),
-        (in_dwell(3, dwell_len, 140), *partition_write(model.REG_PRE_HI, pre_hi)),
-        (in_dwell(4, dwell_len), *partition_write(model.REG_BIN_STEP, 0xABCD0006)),
-        (in_dwell(4, dwell_len), model.ADDR_ACCEPT_THR, model.SCORE_MAX),
-        (in_dwell(5, dwell_len), model.ADDR_LEAK, 15),
-        (in_dwell(6, dwell_len), *family_write(2, 77, 45, 3_000_000)),
-        (in_dwell(7, dwell_len), model.ADDR_REJECT_THR, 0),
-        (in_dwell(8, dwell_len), *partition_write(model.REG_CFAR_SCALE, 10)),
-        (in_dwell(9, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD),
-    ]
-    case = Case("config_traffic", dwell_len, dwells, samples, setup, events, nodes)
-
-    # accept exactly at the best score of dwell 5, so that sweep commands on equality
-    records = case.run(num_bins).dwells
-    if any(np.any(record.updated) for record in records[:2]):
-        raise RuntimeError("config_traffic: scores moved before the scale was applied")
-    accept = int(records[5].updated.max())
-    case.events = replace_event(case.events, model.ADDR_ACCEPT_THR, accept)
-
-    # reject the weakest hypothesis followed into dwell 7
-    records = case.run(num_bins).dwells
-    followed = [int(records[7].updated[f, a]) for f, a in records[6].followed]
-    if not followed:
-        raise RuntimeError("config_traffic: nothing followed into dwell 7")
-    case.events = replace_event(case.events, model.ADDR_REJECT_THR, min(followed) + 1)
-    case.run(num_bins)
-    return case
+def release_1_5(case, num_bins):
+    """The case under the rule of release 1.5, where every correlation of a dwell counts."""
+    with unittest.mock.patch.object(model, "counted", lambda position: True):
+        return case.simulate(num_bins)
 
 
 def replace_event(events, addr, data):
     return [(s, a, data if a == addr else d) for s, a, d in events]
 
 
-def hold_release(num_bins):
-    rng = np.random.RandomState(1005)
-    dwell_len, dwells = 8, 13
+# cases
+
+def workload(num_bins):
+    rng = np.random.RandomState(7)
+    dwell_len, dwells = 64, 3
     count = num_samples(dwell_len, dwells)
     tables = family_tables(rng)
-    pre_lo, pre_hi = preamble_words(rng, dwell_len)
+    pre_lo, pre_hi = preamble_words(rng)
     signs = model.preamble_signs(pre_lo, pre_hi)
-    nodes = [Node("A", 1, 250, 500.0, 0.0, 1.9), Node("B", 3, 64, 500.0, 0.005, 0.2)]
-    signal = sum(node_signal(node, tables, signs, dwell_len, count) for node in nodes)
+    nodes = [Node("A", 1, 10, 100.0, 0.003, 0.3), Node("B", 1, 150, 100.0, -0.003, 1.1)]
+    signal = sum(node_signal(node, tables, signs, dwell_len, count, rng, FILTER_DELAY) for node in nodes)
+    samples = quantize(signal + noise(rng, 300.0, count))
+    setup = setup_writes(prototype_filter(), tables, [pre_lo, pre_hi, 2, 16], 3, 0, 0, dwell_len)
+    events = [(in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD)]
+    case = Case("workload", dwell_len, dwells, samples, setup, events, nodes, tracked=True)
+
+    # Both nodes start with the threshold as their score, so their first metric takes both over
+    # it in dwell 0, which no other hypothesis reaches in any dwell.
+    records = swept(probe(case, num_bins))
+    false_peak = max(best_other_score(case, record) for record in records)
+    first_metric = min(node_scores(case, records[0]).values())
+    accept = 2 * false_peak
+    if first_metric < accept >> 3:
+        raise RuntimeError(f"workload: a node's first metric {first_metric} does not make up the leak of {accept}")
+    for node in nodes:
+        case.setup = replace_write(case.setup, *family_write(node.family, node.first_hop,
+                                                             int(tables[node.family, node.first_hop]), accept))
+    result = probe(case, num_bins, accept, accept // 4)
+    labels = case.command_labels()
+    if sorted(labels) not in (["0:A", "1:B"], ["0:B", "1:A"]):
+        raise RuntimeError(f"workload: commands {labels}")
+
+    # the node commanded first is still accepted in the next sweep but is followed
+    first = labels[0].split(":")[1]
+    if node_scores(case, result.dwells[1])[first] < accept:
+        raise RuntimeError("workload: the first node is no longer accepted")
+    return case
+
+
+def hopping_case(name, seed, nodes, dwell_len, dwells, cfar_scale, accept_factor, num_bins):
+    """Nodes that hop without noise through the filter that passes the input unchanged, four
+    family banks of random channels and a random preamble, with ACCEPT_THR written after the
+    first sweep as a multiple of the largest score that the sweep left."""
+    rng = np.random.RandomState(seed)
+    tables = family_tables(rng)
+    pre_lo, pre_hi = random_preamble(rng)
+    bin_step = int(rng.randint(0, 8))
+    signs = model.preamble_signs(pre_lo, pre_hi)
+    count = num_samples(dwell_len, dwells)
+    samples = quantize(sum(node_signal(node, tables, signs, dwell_len, count, rng) for node in nodes))
+    setup = setup_writes(pass_filter(), tables, [pre_lo, pre_hi, bin_step, cfar_scale], 10, model.SCORE_MAX, 0,
+                         dwell_len)
+    events = [(in_dwell(1, dwell_len), model.ADDR_ACCEPT_THR, model.SCORE_MAX),
+              (in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD)]
+    case = Case(name, dwell_len, dwells, samples, setup, events, nodes, tracked=True)
+
+    largest = int(case.run(num_bins).dwells[0].updated.max())
+    case.events = replace_event(case.events, model.ADDR_ACCEPT_THR, int(accept_factor * largest))
+    faults = node_faults(case, case.run(num_bins))
+    if faults:
+        raise RuntimeError(f"{name}: {'; '.join(faults)}")
+    if not node_faults(case, release_1_5(case, num_bins)):
+        raise RuntimeError(f"{name}: the rule of release 1.5 also commands every node once with its next hop")
+    return case
+
+
+def multi_node(num_bins):
+    # the smallest dwell that gives a metric, with the threshold on
+    nodes = [Node("A", 0, 20, 1100.0), Node("B", 2, 150, 800.0)]
+    return hopping_case("multi_node", 3, nodes, 64, 4, 16, 1.6, num_bins)
+
+
+def hopping(num_bins):
+    return hopping_case("hopping", 23, [Node("A", 3, 68, 1100.0)], 96, 5, 0, 3.5, num_bins)
+
+
+def hopping_cfar(num_bins):
+    return hopping_case("hopping_cfar", 5, [Node("A", 1, 1, 1100.0)], 96, 5, 16, 3.5, num_bins)
+
+
+def saturation(num_bins):
+    # three counted correlations of a full-scale tone fill the dwell energy
+    dwell_len, dwells = model.PREAMBLE_LEN + 2, 2
+    count = num_samples(dwell_len, dwells)
+    samples = quantize(tone(2047.0, 0, count))
+
+    # families 0 to 2 keep channel 0 and start at or one below the fixed point of LEAK 1,
+    # which one sweep of the full-scale metric gives them all; family 3 visits the empty
+    # channel 32 at every third hop
+    fixed_point = 2 * 65535
+    tables = np.zeros((model.NUM_FAMILIES, model.HOPS_PER_FAMILY), dtype=np.int64)
+    tables[3] = np.where(np.arange(model.HOPS_PER_FAMILY) % 3 == 2, 32, 0)
+    setup = setup_writes(prototype_filter(), tables, [0, 0, 0, 0], 1, 120000, 0, dwell_len)
+    for family in range(3):
+        for hop in range(model.HOPS_PER_FAMILY):
+            setup = replace_write(setup, *family_write(family, hop, 0, fixed_point - hop % 2))
+    events = [(in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD)]
+    case = Case("saturation", dwell_len, dwells, samples, setup, events)
+    result = case.run(num_bins)
+
+    if any(record.metrics[0] != 65535 for record in swept(result)):
+        raise RuntimeError("saturation: the metric of channel 0 is not full scale")
+    if not np.all(result.scores[:3] == fixed_point):
+        raise RuntimeError("saturation: families 0 to 2 did not reach the fixed point")
+    # of the 768 equal scores, the first in sweep order is commanded
+    if [word >> 22 for _, word in result.commands] != [1]:
+        raise RuntimeError("saturation: equal scores are not commanded in sweep order")
+    return case
+
+
+def config_traffic(num_bins):
+    rng = np.random.RandomState(1004)
+    dwell_len, dwells = 64, 4
+    count = num_samples(dwell_len, dwells)
+    tables = family_tables(rng)
+    pre_lo, pre_hi = preamble_words(rng)
+    signs = model.preamble_signs(pre_lo, pre_hi)
+    nodes = [Node("A", 3, 90, 500.0, 0.004, 0.7), Node("B", 0, 12, 500.0, -0.004, 2.5)]
+    signal = sum(node_signal(node, tables, signs, dwell_len, count, rng, FILTER_DELAY) for node in nodes)
     samples = quantize(signal + noise(rng, 100.0, count))
-    setup = setup_writes(prototype_filter(), tables, [pre_lo, pre_hi, 8, 12], 3, model.SCORE_MAX, 0, dwell_len)
+
+    # start with a wrong preamble and a scale that hides every correlation
+    wrong_lo, wrong_hi = ~pre_lo & 0xFFFFFFFF, pre_hi ^ 0x5A5A5A5A
+    setup = setup_writes(prototype_filter(), tables, [wrong_lo, wrong_hi, 12, 255], 4, model.SCORE_MAX, 0, dwell_len)
+    events = [
+        (in_dwell(0, dwell_len, 3000), *partition_write(model.REG_CFAR_SCALE, 0xFFFFFF0C)),
+        (in_dwell(0, dwell_len, 1500), *partition_write(model.REG_PRE_LO, pre_lo)),
+        (in_dwell(0, dwell_len, 900), *partition_write(model.REG_PRE_HI, pre_hi)),
+        (in_dwell(0, dwell_len, 600), *partition_write(model.REG_BIN_STEP, 0xABCD0006)),
+        (in_dwell(0, dwell_len, 300), model.ADDR_ACCEPT_THR, model.SCORE_MAX),
+        (in_dwell(2, dwell_len, 3000), model.ADDR_LEAK, 15),
+        (in_dwell(2, dwell_len, 2000), *family_write(2, 77, 45, 3_000_000)),
+        (in_dwell(2, dwell_len, 1000), model.ADDR_REJECT_THR, 0),
+        (in_dwell(2, dwell_len, 500), *partition_write(model.REG_CFAR_SCALE, 10)),
+        (in_dwell(3, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD),
+    ]
+    case = Case("config_traffic", dwell_len, dwells, samples, setup, events, nodes)
+
+    # accept exactly at the best score of dwell 1, so that sweep commands on equality
+    records = case.run(num_bins).dwells
+    if np.any(records[0].updated):
+        raise RuntimeError("config_traffic: scores moved before the scale was applied")
+    accept = int(records[1].updated.max())
+    case.events = replace_event(case.events, model.ADDR_ACCEPT_THR, accept)
+
+    # reject the hypothesis followed into dwell 2
+    records = case.run(num_bins).dwells
+    followed = [int(records[2].updated[f, a]) for f, a in records[1].followed]
+    if len(followed) != 1 or records[1].command is None:
+        raise RuntimeError("config_traffic: dwell 1 commands no single hypothesis")
+    case.events = replace_event(case.events, model.ADDR_REJECT_THR, followed[0] + 1)
+    records = case.run(num_bins).dwells
+    if records[2].followed != [(2, 78)] or records[2].command is None or (records[2].command >> 22) != 2 << 8 | 78:
+        raise RuntimeError(f"config_traffic: dwell 2 commands {records[2].command} and follows {records[2].followed}")
+    return case
+
+
+def hold_release(num_bins):
+    rng = np.random.RandomState(1005)
+    dwell_len, dwells = 4, 12
+    count = num_samples(dwell_len, dwells)
+    tables = family_tables(rng)
+    pre_lo, pre_hi = preamble_words(rng)
+    samples = quantize(noise(rng, 100.0, count))
+
+    # Dwells of four frames give no metric, so only the scores written over AXI4-Lite are
+    # accepted: four in the setup, and four more after the clear sweep.
+    before = [(0, 30, 5_000_000), (2, 100, 4_000_000), (1, 7, 3_000_000), (3, 200, 2_000_000)]
+    after = [(3, 60, 5_000_000), (1, 140, 4_000_000), (0, 220, 3_000_000), (2, 5, 2_000_000)]
+    accept = 1_000_000
+    setup = setup_writes(prototype_filter(), tables, [pre_lo, pre_hi, 8, 12], 3, accept, accept // 2, dwell_len)
+    for family, hop, score in before:
+        setup = replace_write(setup, *family_write(family, hop, int(tables[family, hop]), score))
     events = [
         (in_dwell(4, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD),
         (in_dwell(6, dwell_len), model.ADDR_CTRL, FULL_RUN),
-        (in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD),
     ]
-    case = Case("hold_release", dwell_len, dwells, samples, setup, events, nodes)
+    # the clear sweep of dwell 6 has moved every word on by a hop
+    events += [(in_dwell(7, dwell_len), *family_write(f, (a + 5) % 256, int(tables[f, (a + 5) % 256]), score))
+               for f, a, score in after]
+    events.append((in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD))
+    case = Case("hold_release", dwell_len, dwells, samples, setup, events)
+    result = case.run(num_bins)
 
-    # accept only the best hypothesis of dwell 3 before the hold
-    records = probe(case, num_bins).dwells
-    accept = records[3].ranked[1][2] + 1
-    if records[3].ranked[0][2] < accept or any(r.ranked[0][2] >= accept for r in records[:3]):
-        raise RuntimeError("hold_release: no single command before the hold")
-    probe(case, num_bins, accept, accept // 2)
+    sweeps = [record.sweep for record in result.dwells]
+    if sweeps != ["normal"] * 4 + ["skipped"] * 2 + ["clear"] + ["normal"] * 4 + ["skipped"]:
+        raise RuntimeError(f"hold_release: sweeps {sweeps}")
+    if [dwell for dwell, _ in result.commands] != [0, 1, 2, 3, 7, 8, 9, 10]:
+        raise RuntimeError(f"hold_release: commands in dwells {[dwell for dwell, _ in result.commands]}")
+    if any(np.any(record.metrics) for record in result.dwells):
+        raise RuntimeError("hold_release: a dwell of four frames gave a metric")
     return case
 
 
@@ -395,7 +459,7 @@ def rank_order(num_bins):
     dwell_len, dwells = 4, 12
     count = num_samples(dwell_len, dwells)
     tables = family_tables(rng)
-    pre_lo, pre_hi = preamble_words(rng, dwell_len)
+    pre_lo, pre_hi = preamble_words(rng)
     samples = quantize(noise(rng, 100.0, count))
 
     # eight preloaded hypotheses (family, hop, score) in rank order, where hops near the
@@ -407,10 +471,14 @@ def rank_order(num_bins):
     for family, hop, score in strong:
         setup = replace_write(setup, *family_write(family, hop, int(tables[family, hop]), score))
 
-    # both threshold writes land during a sweep and count from the next one
+    # Both threshold writes land during a sweep and count from the next one. A ninth
+    # hypothesis, written above all eight once they are followed, is accepted with the
+    # followed list full.
+    ninth = (1, 30 + 10, 9_500_000)
     events = [
         (in_sweep(3, dwell_len), model.ADDR_ACCEPT_THR, high),
         (in_sweep(5, dwell_len), model.ADDR_ACCEPT_THR, low),
+        (in_dwell(10, dwell_len), *family_write(ninth[0], ninth[1], int(tables[ninth[0], ninth[1]]), ninth[2])),
         (in_dwell(dwells - 1, dwell_len), model.ADDR_CTRL, FULL_RUN | model.CTRL_HOLD),
     ]
     case = Case("rank_order", dwell_len, dwells, samples, setup, events)
@@ -423,9 +491,13 @@ def rank_order(num_bins):
         positions.append((dwell, [(f, a) for f, a, _ in result.dwells[dwell].ranked].index((family, hop))))
     if positions != list(zip([0, 1, 2, 3, 6, 7, 8, 9], range(8))):
         raise RuntimeError(f"rank_order: commands at (dwell, rank) {positions}")
-    others = max(best_other_score(case, record, strong) for record in swept(result))
+    if result.dwells[10].ranked[0][:2] != (ninth[0], ninth[1]) or result.dwells[10].command is not None:
+        raise RuntimeError("rank_order: the ninth accepted hypothesis is not the first refused for a full list")
+    others = max(best_other_score(case, record, strong) for record in swept(result)[:10])
     if others >= low:
         raise RuntimeError(f"rank_order: another hypothesis reaches {others}")
+    if any(np.any(record.metrics) for record in result.dwells):
+        raise RuntimeError("rank_order: a dwell of four frames gave a metric")
 
     # taken at once, the writes would change the commands of dwells 3 and 5
     at_once = [(in_dwell(d, dwell_len), a, v) for d, (_, a, v) in zip((3, 5), events)] + events[2:]
@@ -438,12 +510,12 @@ def rank_order(num_bins):
 
 
 def magnitude_order(num_bins):
-    rng = np.random.RandomState(31)
-    dwell_len, dwells = 8, 6
+    rng = np.random.RandomState(MAGNITUDE_SEED)
+    dwell_len, dwells = 96, 2
     count = num_samples(dwell_len, dwells)
     tables = family_tables(rng)
-    pre_lo, pre_hi = preamble_words(rng, dwell_len)
-    samples = quantize(noise(rng, 8.0, count))
+    pre_lo, pre_hi = preamble_words(rng)
+    samples = quantize(noise(rng, 4.0, count))
 
     # with CFAR_SCALE 0 every magnitude above zero reaches the dwell energy, and the noise
     # keeps the correlation results near 4096, the first step of the magnitude
@@ -465,13 +537,16 @@ def magnitude_order(num_bins):
         return model.satu16((first + (second >> 1)) >> 12)
 
     with unittest.mock.patch.object(model, "magnitude", other_order):
-        swapped = Case("magnitude_order", dwell_len, dwells, samples, setup, events).run(num_bins).family_words()
+        swapped = case.simulate(num_bins).family_words()
     if swapped == words:
         raise RuntimeError("magnitude_order: no magnitude in partition 0 depends on the order of its parts")
     return case
 
 
-CASES = [workload, saturation, config_traffic, hold_release, multi_node, rank_order, magnitude_order]
+MAGNITUDE_SEED = 101
+
+CASES = [workload, saturation, config_traffic, hold_release, multi_node, rank_order, magnitude_order, hopping,
+         hopping_cfar]
 
 
 # held retune links of the bench
@@ -490,9 +565,9 @@ def held_with_pulse(count):
     return schedule
 
 
-# fe_spacing holds the link after the first command of saturation, and multi_node holds it
+# fe_spacing holds the link after the first command of hold_release, and multi_node holds it
 # over all of rank_order
-HELD_LINKS = {"saturation": ready_then_held, "rank_order": held_with_pulse}
+HELD_LINKS = {"hold_release": ready_then_held, "rank_order": held_with_pulse}
 
 
 def link_expectation(case):
@@ -510,8 +585,9 @@ def write_case(case, directory):
     directory.mkdir(parents=True, exist_ok=True)
     result = case.result
     samples = [(int(i) & 0xFFF) << 12 | (int(q) & 0xFFF) for i, q in case.samples]
+    nodes = case.nodes if case.tracked else []
     params = [len(samples), len(case.setup), len(case.events), len(result.commands),
-              model.NUM_FAMILIES * model.HOPS_PER_FAMILY, case.dwell_len, 4, 0]
+              model.NUM_FAMILIES * model.HOPS_PER_FAMILY, case.dwell_len, 4, len(nodes)]
     write_lines(directory / "params.hex", params, 8)
     write_lines(directory / "samples.hex", samples, 6)
     write_lines(directory / "setup.hex", [addr << 32 | data for addr, data in case.setup], 12)
@@ -519,6 +595,7 @@ def write_case(case, directory):
     write_lines(directory / "retunes.hex", [dwell << 32 | word for dwell, word in result.commands], 12)
     write_lines(directory / "scores.hex", result.family_words(), 8)
     write_lines(directory / "partition.hex", result.partition, 8)
+    write_lines(directory / "nodes.hex", [node.family << 8 | node.first_hop for node in nodes], 4)
     if case.name in HELD_LINKS:
         left, drops = link_expectation(case)
         lines = [len(left) << 32 | drops] + [index << 32 | word for index, word in left]
@@ -567,6 +644,10 @@ def check(case):
         raise RuntimeError(f"{case.name}: commands dropped")
     if case.name in HELD_LINKS and not link_expectation(case)[1]:
         raise RuntimeError(f"{case.name}: the held link drops no command")
+    if case.tracked and (not case.nodes or node_faults(case, result)):
+        raise RuntimeError(f"{case.name}: the nodes are not each commanded once with their next hop")
+    if case.tracked and case.name in HELD_LINKS:
+        raise RuntimeError(f"{case.name}: a held link would keep the bench from telling the dwell of a command")
 
 
 def main():

@@ -84,13 +84,19 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# one dwell longer than 2048 frames, about a million core cycles, too long for the bench's runs
+# one dwell longer than 2048 frames, about a million core cycles, and the two hopping cases of
+# 96-frame dwells, about 570,000, too long for the bench's runs
 [[extra_bench]]
 top = "hopacq_tb"
 files = ["tb/hopacq_tb.sv"]
-plusargs = ["+test=long_dwell"]
+plusargs = ["+test=long_dwell", "+test=hopping"]
 
 # the retune queue's rule of release 1.2 must fail the bench's held-link case
 [[fault]]
 patch = "tests/faults/rt_queue_release_1_2.patch"
 fails = "bench"
+
+# the dwell metric of release 1.5 must fail the bench's case of two hopping nodes
+[[fault]]
+patch = "tests/faults/corr_dwell_release_1_5.patch"
+fails = "bench:run/test=multi_node"

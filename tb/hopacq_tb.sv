@@ -1298,19 +1298,11 @@ module hopacq_tb;
     report_latency();
   endtask
 
-  // two nodes accepted in one dwell, then eight preloaded hypotheses commanded in
-  // rank order after a core reset, which leaves the engine as after power-up, and
-  // the same eight again behind a held link
+  // two hopping nodes of different strength, each commanded once, then eight preloaded
+  // hypotheses commanded in rank order behind a held link after a core reset, which
+  // leaves the engine as after power-up
   task automatic test_multi_node();
     setup_case(case_name);
-    run_traffic();
-    final_checks(0);
-
-    phase = "core reset between cases";
-    pulse_core_reset(CORE_RESET_CYCLES);
-    rt_count = 0;
-    samples_sent = 0;
-    setup_case("rank_order");
     run_traffic();
     final_checks(0);
     report_latency();
@@ -1321,12 +1313,10 @@ module hopacq_tb;
       fail($sformatf("retune latency %0d cycles over %0d commands, the rt_ready pulse is placed for %0d",
                      latency_max, latency_count, COMMAND_DELAY + 2));
 
-    // the second part has read back every score, and the link changes none
     phase = "core reset before the held link";
     pulse_core_reset(CORE_RESET_CYCLES);
     rt_count = 0;
     samples_sent = 0;
-    score_stride = 16;
     rt_ready_level = 1'b0;
     setup_case("rank_order");
     load_link();
@@ -1345,7 +1335,7 @@ module hopacq_tb;
     run_case(case_name, 0);
   endtask
 
-  // late and dropped strobes, dropped commands, then late strobes on unsaturated metrics
+  // late and dropped strobes, dropped commands, then late strobes on metrics
   task automatic test_fe_spacing();
     int dropped;
     int resp;
@@ -1386,9 +1376,9 @@ module hopacq_tb;
     note($sformatf("%0d extra strobes, %0d late strobes", extra_strobes, late_strobes));
     final_checks(dropped + extra_strobes);
 
-    // A late strobe leaves a partition idle between two correlations, which the
-    // saturated metrics above would hide, so the same spacing runs once more on a
-    // case in which every magnitude reaches the scores.
+    // A late strobe leaves a partition idle between two correlations, which the case
+    // above cannot show, since its dwells are too short for a metric. The same spacing
+    // runs once more on a case in which every magnitude reaches the scores.
     phase = "core reset between cases";
     pulse_core_reset(CORE_RESET_CYCLES);
     rt_count = 0;
@@ -2000,6 +1990,16 @@ module hopacq_tb;
                 "coefficient after a refused write");
   endtask
 
+  // the hopping cases of the longer dwell, without and with the threshold
+  task automatic test_hopping();
+    run_case(case_name, 0);
+    phase = "core reset between cases";
+    pulse_core_reset(CORE_RESET_CYCLES);
+    rt_count = 0;
+    samples_sent = 0;
+    run_case("hopping_cfar", 0);
+  endtask
+
   // A DWELL_LEN above 2048 is the only one that counts frames into bit 11 of the dwell
   // timer, and the junk samples of one such dwell take about a million core cycles.
   localparam int LONG_DWELL = 2049;
@@ -2027,10 +2027,9 @@ module hopacq_tb;
 
   function automatic string default_case(string name);
     case (name)
-      "saturation", "config_traffic", "hold_release", "multi_node", "rank_order": return name;
-      "ready_toggle", "axi_rules": return "config_traffic";
-      "reset_core", "reset_ctrl", "reset_both", "reset_transfer": return "hold_release";
-      "fe_spacing": return "saturation";
+      "saturation", "config_traffic", "hold_release", "multi_node", "rank_order", "hopping": return name;
+      "ready_toggle", "axi_rules": return "rank_order";
+      "reset_core", "reset_ctrl", "reset_both", "reset_transfer", "fe_spacing": return "hold_release";
       default: return "workload";
     endcase
   endfunction
@@ -2091,6 +2090,7 @@ module hopacq_tb;
       "reset_transfer": test_reset_transfer();
       "fe_spacing": test_fe_spacing();
       "axi_rules": test_axi_rules();
+      "hopping": test_hopping();
       "long_dwell": test_long_dwell();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -454,7 +454,7 @@ def test_held_link_schedules():
 # committed cases
 
 CASE_FILES = {"samples.hex": (0, 6), "setup.hex": (1, 12), "events.hex": (2, 20),
-              "retunes.hex": (3, 12), "scores.hex": (4, 8), "partition.hex": (6, 8)}
+              "retunes.hex": (3, 12), "scores.hex": (4, 8), "partition.hex": (6, 8), "nodes.hex": (7, 4)}
 
 
 @pytest.mark.parametrize("name", [build.__name__ for build in gen_cases.CASES])
