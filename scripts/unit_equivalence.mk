@@ -1,5 +1,6 @@
-# units with clock gates on their existing enables, each proved equal to its release 1.3 RTL
-GATED_UNITS := chz_pfb chz_reorder corr_cfar corr_cfg corr_dwell corr_lane fft_butterfly1 fft_butterfly2 hyp_metric hyp_rank \
+# units with clock gates on their existing enables, each proved equal to its release 1.3 RTL;
+# corr_dwell is left out, because its dwell metric counts only the correlations whose window lies in their dwell
+GATED_UNITS := chz_pfb chz_reorder corr_cfar corr_cfg corr_lane fft_butterfly1 fft_butterfly2 hyp_metric hyp_rank \
     hyp_seqtest regs_core rt_out \
     sram_1p_256x16 sram_1p_256x32 sram_1p_64x64 sram_2p_256x32
 
