@@ -6,6 +6,7 @@ module hopacq_tb;
   localparam int MAX_SETUP = 8192;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_RETUNES = 4096;
+  localparam int MAX_NODES = 8;
   localparam int MAX_ERRORS = 10;
   localparam int AXI_TIMEOUT = 4000;
   localparam int IDLE_CYCLES = 4000;
@@ -225,6 +226,8 @@ module hopacq_tb;
   logic [47:0] retunes [0:MAX_RETUNES-1];
   logic [31:0] scores [0:1023];
   logic [31:0] partition_expected [0:3];
+  logic [15:0] nodes [0:MAX_NODES-1];
+  int node_commands [0:MAX_NODES-1];
 
   int n_samples = 0;
   int n_setup = 0;
@@ -233,6 +236,7 @@ module hopacq_tb;
   int n_scores = 0;
   int dwell_len = 1;
   int n_partition = 0;
+  int n_nodes = 0;
 
   // the command shown on the link sits in the output register, in front of the four queue entries
   localparam int RT_QUEUE_DEPTH = 4;
@@ -288,7 +292,7 @@ module hopacq_tb;
     end
     params[7] = 32'hffff_ffff;
     $readmemh({dir, "params.hex"}, params);
-    if (params[7] !== 32'h0) begin
+    if (params[7] === 32'hffff_ffff) begin
       fail($sformatf("%sparams.hex is incomplete", dir));
       finish_run();
       return;
@@ -300,16 +304,19 @@ module hopacq_tb;
     n_scores = int'(params[4]);
     dwell_len = (params[5][11:0] == 0) ? 1 : int'(params[5][11:0]);
     n_partition = int'(params[6]);
+    n_nodes = int'(params[7]);
     if (n_samples > MAX_SAMPLES || n_setup > MAX_SETUP || n_events > MAX_EVENTS ||
-        n_retunes > MAX_RETUNES || !(n_scores inside {0, 1024}) || !(n_partition inside {0, 4})) begin
-      fail($sformatf("case %s: counts out of range (%0d samples, %0d setup, %0d events, %0d retunes, %0d scores, %0d partition)",
-                     name, n_samples, n_setup, n_events, n_retunes, n_scores, n_partition));
+        n_retunes > MAX_RETUNES || !(n_scores inside {0, 1024}) || !(n_partition inside {0, 4}) ||
+        n_nodes > MAX_NODES) begin
+      fail($sformatf("case %s: counts out of range (%0d samples, %0d setup, %0d events, %0d retunes, %0d scores, %0d partition, %0d nodes)",
+                     name, n_samples, n_setup, n_events, n_retunes, n_scores, n_partition, n_nodes));
       finish_run();
       return;
     end
     if (!read_case_file({dir, "samples.hex"}, n_samples) || !read_case_file({dir, "setup.hex"}, n_setup) ||
         !read_case_file({dir, "events.hex"}, n_events) || !read_case_file({dir, "retunes.hex"}, n_retunes) ||
-        !read_case_file({dir, "scores.hex"}, n_scores) || !read_case_file({dir, "partition.hex"}, n_partition)) begin
+        !read_case_file({dir, "scores.hex"}, n_scores) || !read_case_file({dir, "partition.hex"}, n_partition) ||
+        !read_case_file({dir, "nodes.hex"}, n_nodes)) begin
       finish_run();
       return;
     end
@@ -319,14 +326,17 @@ module hopacq_tb;
     if (n_retunes > 0) $readmemh({dir, "retunes.hex"}, retunes);
     if (n_scores > 0) $readmemh({dir, "scores.hex"}, scores);
     if (n_partition > 0) $readmemh({dir, "partition.hex"}, partition_expected);
+    if (n_nodes > 0) $readmemh({dir, "nodes.hex"}, nodes);
+    for (int i = 0; i < MAX_NODES; i++)
+      node_commands[i] = 0;
     delivered_retunes = n_retunes;
     expected_rt_drops = 0;
     link_held = 1'b0;
     rt_pulse_cycle = NEVER;
     rt_pulse_command = -1;
     watchdog_limit = core_cycle + 300000 + 16 * n_samples + 80 * n_setup + 40 * n_events;
-    note($sformatf("case %s: %0d samples, %0d setup writes, %0d events, %0d retune commands, DWELL_LEN %0d",
-                   name, n_samples, n_setup, n_events, n_retunes, dwell_len));
+    note($sformatf("case %s: %0d samples, %0d setup writes, %0d events, %0d retune commands, DWELL_LEN %0d, %0d nodes",
+                   name, n_samples, n_setup, n_events, n_retunes, dwell_len, n_nodes));
   endtask
 
   task automatic load_link();
@@ -937,6 +947,56 @@ module hopacq_tb;
   int latency_max = -1;
   int latency_count = 0;
 
+  // Each node of a case with nodes is commanded exactly once, with its family, the hop after
+  // the dwell whose sweep made the command and that hop's channel. The dwell is the last one
+  // whose reports had left before the command was shown, so the link must not hold commands
+  // over a dwell end in such a case.
+  function automatic int command_dwell();
+    int dwell;
+    int boundary;
+    dwell = -1;
+    forever begin
+      boundary = 64 * ((dwell + 2) * dwell_len + 2);
+      if (boundary >= samples_sent || sample_cycle[boundary] + REPORT_DELAY >= core_cycle)
+        return dwell;
+      dwell++;
+    end
+  endfunction
+
+  function automatic void check_node_command(logic [31:0] data);
+    int dwell;
+    int family;
+    int hop;
+    int node;
+    logic [31:0] word;
+    dwell = command_dwell();
+    family = int'(data[31:30]);
+    hop = int'(data[29:22]);
+    node = -1;
+    for (int i = 0; i < n_nodes; i++)
+      if (int'(nodes[i][9:8]) == family && (int'(nodes[i][7:0]) + dwell + 1) % 256 == hop)
+        node = i;
+    if (node < 0) begin
+      fail($sformatf("command %08x of dwell %0d names family %0d hop %0d, the next hop of no node", data, dwell, family, hop));
+      return;
+    end
+    word = setup_value(bank_address(family, hop), 32'h0);
+    if (data[21:16] !== word[31:26])
+      fail($sformatf("command %08x of dwell %0d names channel %0d, hop %0d of family %0d is on channel %0d",
+                     data, dwell, data[21:16], hop, family, word[31:26]));
+    node_commands[node]++;
+    if (node_commands[node] > 1)
+      fail($sformatf("command %08x of dwell %0d commands node %0d (family %0d, first hop %0d) again",
+                     data, dwell, node, family, nodes[node][7:0]));
+  endfunction
+
+  function automatic void check_nodes_commanded();
+    for (int i = 0; i < n_nodes; i++)
+      if (node_commands[i] != 1)
+        fail($sformatf("node %0d (family %0d, first hop %0d) commanded %0d times, expected once",
+                       i, nodes[i][9:8], nodes[i][7:0], node_commands[i]));
+  endfunction
+
   function automatic void retune_taken(logic [31:0] data, bit issued_ready);
     logic [31:0] expected;
     int command;
@@ -952,6 +1012,8 @@ module hopacq_tb;
       rt_count++;
       return;
     end
+    if (n_nodes > 0)
+      check_node_command(data);
     if (rt_count >= delivered_retunes) begin
       fail($sformatf("unexpected retune command %08x, only %0d expected", data, delivered_retunes));
       rt_count++;
@@ -1108,6 +1170,8 @@ module hopacq_tb;
     end
     if (rt_count != delivered_retunes)
       fail($sformatf("%0d of %0d retune commands seen", rt_count, delivered_retunes));
+    if (rt_compare)
+      check_nodes_commanded();
 
     phase = "read-back";
     if (n_scores > 0) begin
@@ -1234,19 +1298,11 @@ module hopacq_tb;
     report_latency();
   endtask
 
-  // two nodes accepted in one dwell, then eight preloaded hypotheses commanded in
-  // rank order after a core reset, which leaves the engine as after power-up, and
-  // the same eight again behind a held link
+  // two hopping nodes of different strength, each commanded once, then eight preloaded
+  // hypotheses commanded in rank order behind a held link after a core reset, which
+  // leaves the engine as after power-up
   task automatic test_multi_node();
     setup_case(case_name);
-    run_traffic();
-    final_checks(0);
-
-    phase = "core reset between cases";
-    pulse_core_reset(CORE_RESET_CYCLES);
-    rt_count = 0;
-    samples_sent = 0;
-    setup_case("rank_order");
     run_traffic();
     final_checks(0);
     report_latency();
@@ -1257,12 +1313,10 @@ module hopacq_tb;
       fail($sformatf("retune latency %0d cycles over %0d commands, the rt_ready pulse is placed for %0d",
                      latency_max, latency_count, COMMAND_DELAY + 2));
 
-    // the second part has read back every score, and the link changes none
     phase = "core reset before the held link";
     pulse_core_reset(CORE_RESET_CYCLES);
     rt_count = 0;
     samples_sent = 0;
-    score_stride = 16;
     rt_ready_level = 1'b0;
     setup_case("rank_order");
     load_link();
@@ -1281,7 +1335,7 @@ module hopacq_tb;
     run_case(case_name, 0);
   endtask
 
-  // late and dropped strobes, dropped commands, then late strobes on unsaturated metrics
+  // late and dropped strobes, dropped commands, then late strobes on metrics
   task automatic test_fe_spacing();
     int dropped;
     int resp;
@@ -1322,9 +1376,9 @@ module hopacq_tb;
     note($sformatf("%0d extra strobes, %0d late strobes", extra_strobes, late_strobes));
     final_checks(dropped + extra_strobes);
 
-    // A late strobe leaves a partition idle between two correlations, which the
-    // saturated metrics above would hide, so the same spacing runs once more on a
-    // case in which every magnitude reaches the scores.
+    // A late strobe leaves a partition idle between two correlations, which the case
+    // above cannot show, since its dwells are too short for a metric. The same spacing
+    // runs once more on a case in which every magnitude reaches the scores.
     phase = "core reset between cases";
     pulse_core_reset(CORE_RESET_CYCLES);
     rt_count = 0;
@@ -2160,6 +2214,16 @@ module hopacq_tb;
                 "coefficient after a refused write");
   endtask
 
+  // the hopping cases of the longer dwell, without and with the threshold
+  task automatic test_hopping();
+    run_case(case_name, 0);
+    phase = "core reset between cases";
+    pulse_core_reset(CORE_RESET_CYCLES);
+    rt_count = 0;
+    samples_sent = 0;
+    run_case("hopping_cfar", 0);
+  endtask
+
   // A DWELL_LEN above 2048 is the only one that counts frames into bit 11 of the dwell
   // timer, and the junk samples of one such dwell take about a million core cycles.
   localparam int LONG_DWELL = 2049;
@@ -2187,10 +2251,9 @@ module hopacq_tb;
 
   function automatic string default_case(string name);
     case (name)
-      "saturation", "config_traffic", "hold_release", "multi_node", "rank_order": return name;
-      "ready_toggle", "axi_rules": return "config_traffic";
-      "reset_core", "reset_ctrl", "reset_both", "reset_transfer": return "hold_release";
-      "fe_spacing": return "saturation";
+      "saturation", "config_traffic", "hold_release", "multi_node", "rank_order", "hopping": return name;
+      "ready_toggle", "axi_rules": return "rank_order";
+      "reset_core", "reset_ctrl", "reset_both", "reset_transfer", "fe_spacing": return "hold_release";
       default: return "workload";
     endcase
   endfunction
@@ -2251,6 +2314,7 @@ module hopacq_tb;
       "reset_transfer": test_reset_transfer();
       "fe_spacing": test_fe_spacing();
       "axi_rules": test_axi_rules();
+      "hopping": test_hopping();
       "long_dwell": test_long_dwell();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
