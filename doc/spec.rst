@@ -214,14 +214,15 @@ Dwell metrics (``corr_dwell``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The dwell energy D[c][b] is the saturating 16-bit sum of m over the counted
-correlations of channel c in bin b. A correlation is counted when all 64 samples
-of its window belong to its dwell, which holds from the channel's 64th sample of
-the dwell on (samples numbered from 1). The earlier correlations of a dwell
-still hold samples of the last hop. On the channel that a node has just left
-they would credit the node's last hop to the hypothesis one hop behind it, and
-with the threshold on, every sidelobe in them would pass, because E[c] falls
-within a few samples of the node leaving. So the metric of a channel measures
-only the preamble sent on that channel in that dwell.
+correlations of channel c in bin b. A correlation is counted once 63 frames of
+its dwell have been dealt whole to the partition before its sample, so that all
+64 samples of its window belong to its dwell: from the 64th frame of the dwell
+on. The earlier correlations of a dwell still hold samples of the last hop. On
+the channel that a node has just left they would credit the node's last hop to
+the hypothesis one hop behind it, and with the threshold on, every sidelobe in
+them would pass, because E[c] falls within a few samples of the node leaving.
+So the metric of a channel measures only the preamble sent on that channel in
+that dwell.
 
 A node is therefore acquired with ``DWELL_LEN`` from 64 up to 4,095, the
 register's largest value, and only if it sends its whole preamble within one
@@ -229,10 +230,10 @@ dwell. A shorter dwell counts no correlation, and every metric is 0. A node that
 sends its preamble at the start of each hop is found by the correlation of the
 dwell's 64th frame. The reset value of ``DWELL_LEN`` (8) lies below this range.
 
-A count of correlations for each channel and dwell parity, saturating at 63,
-tells which correlations are counted. The counts of the new parity are cleared
-at ``dwell_end``. A correlation that is not counted neither reads nor writes
-the RAM nor changes the running maximum. D is held in one 1P 256x16 RAM at word
+The frames are counted for each dwell parity at the correlations of channel
+15, the last of each frame, saturating at 63, and the count of the new parity
+is cleared at ``dwell_end``. A correlation that is not counted neither reads nor
+writes the RAM nor changes the running maximum. D is held in one 1P 256x16 RAM at word
 {parity, c, b} (parity of the dwell number, 1 bit; c, 4 bits; b, 3 bits), read,
 added and written back once per bin and counted correlation. A first-use flag
 per channel and dwell parity makes the first counted correlation of a dwell

@@ -30,36 +30,28 @@ module corr_dwell
     end
   end
 
-  // correlations of each channel in each dwell, saturating at 63: only a correlation whose 64
-  // samples all belong to its dwell counts, so a channel's metric holds no sample of the last hop
-  logic [1:0][15:0][5:0] seen;
-  logic [5:0]            seen_now;
-  logic                  counted;
-  logic                  seen_clk;
+  // frames of each dwell dealt whole to the partition, counted at channel 15's correlations and
+  // saturating at 63: a correlation counts once 63 of them came before it, so that its 64 samples
+  // all belong to its dwell and a channel's metric holds no sample of the hop before
+  logic [1:0][5:0] frames;
+  logic [5:0]      frames_now;
+  logic            counted;
 
-  assign seen_now = seen[result_parity][result_chan];
+  assign frames_now = frames[result_parity];
 
-  clock_gate u_seen_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (dwell_end || hold_load),
-    .scan_en   (scan_en),
-    .gated_clk (seen_clk)
-  );
-
-  always_ff @(posedge seen_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seen    <= '0;
+      frames  <= '0;
       counted <= 1'b0;
     end else begin
       if (dwell_end) begin
-        seen[!dwell_parity] <= '0;
+        frames[!dwell_parity] <= '0;
       end
       if (hold_load) begin
-        if (seen_now != 6'd63) begin
-          seen[result_parity][result_chan] <= seen_now + 6'd1;
+        if ((result_chan == 4'd15) && (frames_now != 6'd63)) begin
+          frames[result_parity] <= frames_now + 6'd1;
         end
-        counted <= (seen_now == 6'd63);
+        counted <= (frames_now == 6'd63);
       end
     end
   end
@@ -76,7 +68,7 @@ module corr_dwell
       if (dwell_end) begin
         fresh_flags[!dwell_parity] <= '1;
       end
-      if (hold_load && (seen_now == 6'd63)) begin
+      if (hold_load && (frames_now == 6'd63)) begin
         fresh_flags[result_parity][result_chan] <= 1'b0;
         fresh                                   <= fresh_flags[result_parity][result_chan];
       end
