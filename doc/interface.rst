@@ -73,12 +73,16 @@ The slave handles one transaction at a time. A write is taken when
 ``s_axi_arvalid`` is high, and ``s_axi_arready`` then rises for one cycle. The
 access is carried out only at its handshake, the edge that ends that cycle. If
 the valids have fallen by then, which a master may do only when its reset
-begins, no transfer takes place and the access has no effect and no response.
-If a write and a read are both offered while the slave is idle, the write
-is taken first. The next transaction is accepted only after the response of the
-last one has been taken. Only word accesses are supported: a write whose
-``s_axi_wstrb`` is not 4'b1111 has no effect and answers SLVERR. The low two
-address bits are ignored.
+begins, no transfer takes place and the access has no effect and no response. A
+write takes effect in a cycle from its handshake to its response, so a frame end
+or ``dwell_end`` in that interval may see the old value or the new one. All
+partitions take a partition write at the same ``dwell_end``. If a write and a
+read are both offered while the slave is idle, the write is taken first. The
+next transaction is accepted only after the response of the last one has been
+taken. Only word accesses are supported: a write whose ``s_axi_wstrb`` is not
+4'b1111 has no effect and answers SLVERR. The strobes are checked before the
+access type, so a partial write to a read-only register answers SLVERR. The low
+two address bits are ignored.
 
 ========  =====  ==============================================
 Response  Code   Meaning
@@ -127,15 +131,17 @@ sampled in the control domain and is one control cycle old.
 
 ``STATUS`` bits: 0 ``CORE_READY`` (core domain out of reset and initialized),
 1 ``CHZ_RUN`` (channelizer running), 2 ``HELD`` (the last dwell end skipped its
-sweep and no sweep is running, so the scores are still), 3 ``SWEEP`` (a sweep
-is running), 4 ``RT_BUSY`` (the retune queue is not empty).
+sweep and no sweep is running, so the scores are still), 3 ``SWEEP`` (a sweep,
+normal or clear, is due or running: from the dwell end that starts it until it
+ends), 4 ``RT_BUSY`` (a command is held, queued or on ``rt_valid``).
 
 ``CHZ_EN`` and ``ENG_EN`` read as 0 and are cleared while the core domain is in
 reset or initializing, so the channelizer and the engine always come out of a
 core reset stopped.
 
 The coefficient window answers SLVERR while ``CHZ_EN`` is set. A family bank
-access waits until a running sweep has ended, then completes. A family bank
+access made from a dwell end that starts a sweep, normal or clear, until that
+sweep ends waits until it ends, then completes. A family bank
 write sets the whole word. Each sweep takes ``ACCEPT_THR`` and
 ``REJECT_THR`` as they stand in the cycle before its first candidate, so a
 threshold written during a sweep is used from the next sweep.
@@ -229,21 +235,22 @@ control edge that samples ``rst_ctrl_n`` low, so no handshake takes place after
 that edge, and a ready or valid that the slave raised before its own reset is
 cleared by it. The control reset also returns every control register to its
 reset value, so the channelizer and the engine stop. The core domain drops a
-request that it has not yet started. A family-bank access that was already
-waiting for the end of a sweep is still carried out, and its answer is
-discarded.
+request that it has not yet started. A sweep that a dwell end has started runs
+to its end. A family-bank access that was already waiting for the end of a
+sweep is still carried out, and its answer is discarded.
 
 With both resets asserted together, each domain does what it does alone.
 
 A request crosses from the register block to the core domain as a toggle, and
 its completion comes back as a toggle. While the other domain is in reset or
 initializing, each side copies the other side's toggle into its own last-seen
-copy without raising an event, and the register block accepts no new access to
-a core register or window until both sides agree again. So a reset of one
-domain never replays an old access or completes a later one with a stale
-answer. The core domain holds its completion toggle and answer through its own
-reset, and the register block takes an answer that has arrived before it acts
-on the fall of ``CORE_READY``.
+copy without raising an event, and a new access to a core register or window is
+handshaken, and answered once both sides agree again and the core domain has
+finished any access that the reset cut, which can last until the end of a sweep.
+So a reset of one domain never replays an old access or completes a later one
+with a stale answer. The core domain holds its completion toggle and answer
+through its own reset, and the register block takes an answer that has arrived
+before it acts on the fall of ``CORE_READY``.
 
 Conflicts and their outcome
 ---------------------------
@@ -256,24 +263,29 @@ accepted one
 front-end strobe while the channelizer is stopped,        dropped and counted in ``FE_DROPS``
 starting or the core is initializing
 AXI4-Lite write and read offered in the same idle cycle   the write is taken first
-family bank access while a sweep runs                     waits until the sweep ends, so the sweep keeps its
-                                                          256 cycles
+family bank access made from a dwell end that starts      waits until the sweep ends, then completes, so the
+a sweep, normal or clear, until that sweep ends           sweep keeps its 256 cycles
 coefficient access while ``CHZ_EN`` is set                SLVERR, no effect
 partition configuration write during traffic              held in the shadow registers and applied in all
                                                           partitions at the next ``dwell_end``
 partition configuration write while the channelizer is    applied at once
-stopped
+stopped or starting
 command while the retune queue is full and no entry       the oldest queued command is dropped and counted in
 leaves                                                    ``RT_DROPS``, and the new command is queued. The word
                                                           on ``rt_data`` is kept.
 command while the retune queue is full, in a cycle in     the head moves to the output register and the new
 which the head leaves (``rt_ready`` high)                 command takes its entry, so nothing is dropped
 ``HOLD`` set                                              the next dwell end and all later ones skip their sweep
-``HOLD`` cleared after skipped sweeps                     the next dwell end runs a clear sweep (scores to zero,
-                                                          followed list emptied, no command)
+``HOLD`` cleared after skipped sweeps                     the first dwell end that starts a sweep after one or
+                                                          more skipped ones runs a clear sweep instead (scores
+                                                          to zero, followed list emptied, no command)
 two hypotheses accepted in one dwell                      the higher ranked one is commanded, the other in a
                                                           later dwell
 ``CHZ_EN`` set                                            the delay line is cleared (256 cycles), the FFT and
                                                           the reorder buffers start empty, and sample numbering
-                                                          and the frame count start from zero
+                                                          and the dwell's frame count start from zero
+                                                          (``FRAMES`` is cleared only by a core reset)
+``CHZ_EN`` set while the previous run's last frame is     the rest of that frame and a ``dwell_end`` not yet
+still dealt                                               issued are dropped, and a frame not dealt whole is not
+                                                          counted
 ========================================================  =======================================================
