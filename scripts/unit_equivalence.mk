@@ -1,7 +1,9 @@
 # units with clock gates on their existing enables, each proved equal to its release 1.3 RTL
 GATED_UNITS := chz_pfb chz_reorder corr_cfar corr_cfg corr_dwell corr_lane fft_butterfly1 fft_butterfly2 hyp_metric hyp_rank \
-    hyp_seqtest regs_core rt_out \
+    hyp_seqtest rt_out \
     sram_1p_256x16 sram_1p_256x32 sram_1p_64x64 sram_2p_256x32
+# regs_core is left out since release 1.6 changed its function: it answers a coefficient write in the
+# cycle of the RAM write and holds its answer through a core reset, so it no longer equals release 1.3
 
 # Units whose gated stages load only after their source changed. Their registers equal release
 # 1.3's in every state reachable from reset, so they are proved from reset.
