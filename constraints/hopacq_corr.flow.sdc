@@ -33,9 +33,10 @@ set_output_delay {*}$core -min 0.0 [get_ports {cfg_rdata rpt_valid rpt_chan rpt_
 
 # test
 # scan_en stays free here so that placement and repair see the shift paths and build a buffer
-# tree for the enable. as at the top, the 10 ns of a 50 ns shift cycle scale to a fifth of a core
-# cycle (1.3 ns at 153.6 MHz, 1.1 ns at 172.8 MHz); the scan data take the port budget
-set_input_delay {*}$core -max [expr {floor($core_period * 0.2 * 10.0) / 10.0}] [get_ports scan_en]
+# tree for the enable. it reaches the partitions after the top's fifth of a core cycle (1.1 ns
+# at 172.8 MHz, 1.3 ns at 153.6 MHz) and the top's tree, which took up to 0.6 ns more in R15's
+# trials; 0.9 ns stands for that tree. the scan data take the port budget
+set_input_delay {*}$core -max [expr {floor($core_period * 0.2 * 10.0) / 10.0 + 0.9}] [get_ports scan_en]
 set_input_delay {*}$core -max $port_budget [get_ports scan_in]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in}]
 # scan_mode only holds the reset synchronizers' outputs inactive. it is constant in both modes
