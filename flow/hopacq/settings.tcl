@@ -73,10 +73,9 @@ set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
-# Sign-off extracts the slow corner with wires about 11% heavier and the fast one 11% lighter than
-# the flow does, which took 0.11 ns of setup and up to 15 ps of hold slack at both levels in R7.
-# Ends under these margins on the flow's extraction are repaired after routing.
-set setup_margin_eco 0.12
+# The routed stages time each corner with sign-off's capacitance scaling (flow/scripts/corners.tcl),
+# so these margins hold only what else differs from sign-off's extraction.
+set setup_margin_eco 0.03
 set hold_margin_eco 0.03
 set eco_rounds 2
 

@@ -47,11 +47,13 @@ set macro_clock_rounds 6
 # maximum wire RC of sign-off's slow corner, which is about 11% over nominal.
 set setup_margin_cts 0.1
 set setup_margin_groute 0.05
-# Setup repair after global route sizes only the cells of failing paths. Sized all together, the
-# cells of paths that met grew with them: 11,547 cells resized and 3.0% of utilization added for
-# 71 failing ends. The clock tree stage still sizes all together, since its failing ends include
-# the scan enable's tree, which only that repair builds
-set repair_failing_paths_only {7_groute}
+# Setup repair after global route sizes only the cells of failing paths: sized all together, the
+# cells of paths that met grew with them (11,547 cells resized and 3.0% of utilization added for
+# 71 failing ends). The clock tree stage still sizes all together, since its failing ends include
+# the scan enable's tree, which only that repair builds. The eco stage takes every end to its
+# margin with area priced low: repair stopped at +0.039 ns on an SRAM read, judging further steps
+# not worth their area, and lane products under the margin read -0.028 ns at sign-off
+set setup_repair_mode {7_groute failing_paths 8_eco to_margin}
 set hold_margin 0.1
 set cap_margin 20
 set slew_margin 10
@@ -66,10 +68,9 @@ set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
-# Sign-off extracts the slow corner with wires about 11% heavier and the fast one 11% lighter than
-# the flow does, which took 0.11 ns of setup and up to 15 ps of hold slack at both levels in R7.
-# Ends under these margins on the flow's extraction are repaired after routing.
-set setup_margin_eco 0.12
+# The routed stages time each corner with sign-off's capacitance scaling (flow/scripts/corners.tcl),
+# so these margins hold only what else differs from sign-off's extraction.
+set setup_margin_eco 0.03
 set hold_margin_eco 0.03
 set eco_rounds 2
 

@@ -15,7 +15,7 @@ proc extract_and_read {} {
     global build_dir
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $build_dir/8_eco.spef
-    read_spef $build_dir/8_eco.spef
+    read_corner_spefs $build_dir/8_eco.spef
 }
 
 # What the stage repairs, under the flow constraints, which time both modes: setup and hold ends
@@ -186,7 +186,7 @@ for {set round 1} {$round <= $eco_rounds && [all_failing $found] > 0} {incr roun
         set found [violations]
     }
     if {[failing $found {slow_setup fast_setup}] > 0} {
-        repair_timing -setup -setup_margin $setup_margin_eco
+        repair_setup $setup_margin_eco 8_eco
         set found [violations]
     }
     if {[failing $found {slow_hold fast_hold}] > 0} {

@@ -17,7 +17,7 @@ write_verilog -remove_cells [get_lib_cells $fill_cells] $build_dir/9_finish.v
 # parasitics and final timing
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/9_finish.spef
-read_spef $build_dir/9_finish.spef
+read_corner_spefs $build_dir/9_finish.spef
 stage_report 9_finish $started
 corner_report 9_finish
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/reports/9_finish_setup.rpt

@@ -56,3 +56,24 @@ proc restore_port_buffers {} {
     puts "port buffers: $added inputs buffered again"
     return $added
 }
+
+# Sign-off extracts with the kit's rules and times the slow corner with every capacitance 12%
+# heavier and the fast corner 12% lighter. The routed stages read the flow's extraction at each
+# corner the same way, through the SPEF's capacitance unit, so that their repair and reports see
+# the corners that sign-off sees.
+set corner_cap_scale {slow 1.12 fast 0.88}
+proc read_corner_spefs {spef} {
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    if {![regexp -lineanchor {^\*C_UNIT 1 PF$} $text]} {
+        error "$spef: no capacitance unit of 1 PF to scale"
+    }
+    dict for {corner scale} $::corner_cap_scale {
+        set path [file rootname $spef]_$corner.spef
+        set out [open $path w]
+        puts -nonewline $out [regsub -lineanchor {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner $path
+    }
+}

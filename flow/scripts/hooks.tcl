@@ -9,12 +9,14 @@ proc stage_hook {name stage} {
     return 1
 }
 
-# setup repair to a margin; a level that repairs failing paths alone needs the layout tool's hook
+# setup repair to a margin; a stage that the level's setup_repair_mode names is repaired by the
+# layout tool's own hook in that mode
 proc repair_setup {margin stage} {
     set ::setup_repair_margin $margin
-    if {[info exists ::repair_failing_paths_only] && $stage in $::repair_failing_paths_only} {
+    if {[info exists ::setup_repair_mode] && [dict exists $::setup_repair_mode $stage]} {
+        set ::setup_repair_how [dict get $::setup_repair_mode $stage]
         if {![stage_hook setup_repair $stage]} {
-            error "repair_failing_paths_only is set, and no setup_repair hook is found"
+            error "setup_repair_mode names $stage, and no setup_repair hook is found"
         }
     } else {
         repair_timing -setup -setup_margin $margin
