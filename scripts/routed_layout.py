@@ -101,9 +101,10 @@ def read_endpoints(path, check):
         if not match:
             raise ReadError(f"{path}:{number}: unparsed line '{stripped[:80]}'")
         slack = float(match.group(5))
-        if (match.group(6) == "VIOLATED") != (slack < 0):
+        # the report rounds to 10 ps, so a slack printed as 0.00 may carry either mark
+        if abs(slack) >= ROUNDING and (match.group(6) == "VIOLATED") != (slack < 0):
             raise ReadError(f"{path}:{number}: slack {match.group(5)} marked {match.group(6)}")
-        violated += slack < 0
+        violated += match.group(6) == "VIOLATED"
         worst = slack if worst is None else min(worst, slack)
     if worst is None:
         raise ReadError(f"{path}: no endpoints")
