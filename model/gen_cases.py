@@ -327,9 +327,14 @@ def hopping_case(name, seed, nodes, dwell_len, dwells, cfar_scale, accept_factor
 
 
 def multi_node(num_bins):
-    # the smallest dwell that gives a metric, with the threshold on
-    nodes = [Node("A", 0, 20, 1100.0), Node("B", 2, 150, 800.0)]
-    return hopping_case("multi_node", 3, nodes, 64, 4, 16, 1.6, num_bins)
+    # The smallest dwell that gives a metric, with the threshold on. Node A's carrier lies
+    # 10/1024 of a channel high, on bin 2 of the BIN_STEP that the seed draws (5), so an outer
+    # lane carries its peak.
+    nodes = [Node("A", 0, 20, 1100.0, 10 / 1024), Node("B", 2, 150, 800.0)]
+    case = hopping_case("multi_node", 26, nodes, 64, 4, 16, 1.6, num_bins)
+    if dict(case.setup)[partition_write(model.REG_BIN_STEP, 0)[0]] != 5:
+        raise RuntimeError("multi_node: the seed no longer draws BIN_STEP 5")
+    return case
 
 
 def hopping(num_bins):
