@@ -516,7 +516,7 @@ def rank_order(num_bins):
 
 def magnitude_order(num_bins):
     rng = np.random.RandomState(MAGNITUDE_SEED)
-    dwell_len, dwells = 96, 2
+    dwell_len, dwells = 96, 3
     count = num_samples(dwell_len, dwells)
     tables = family_tables(rng)
     pre_lo, pre_hi = preamble_words(rng)
@@ -548,7 +548,7 @@ def magnitude_order(num_bins):
     return case
 
 
-MAGNITUDE_SEED = 101
+MAGNITUDE_SEED = 377
 
 CASES = [workload, saturation, config_traffic, hold_release, multi_node, rank_order, magnitude_order, hopping,
          hopping_cfar]
