@@ -35,7 +35,7 @@ help:
 	@echo "make ci              what continuous integration runs"
 	@echo "make test-model      reference model tests"
 	@echo "make cases           regenerate tests/cases from the model"
-	@echo "make bench           sign-off checks lock, design and bench at both levels, and the long bench run"
+	@echo "make bench           sign-off checks lock, design and bench at both levels, and the long and hopping bench runs"
 	@echo "make coverage        sign-off coverage check at both levels"
 	@echo "make mutants         sign-off mutant check at both levels"
 	@echo "make mutant-proofs   proofs that the mutants which the benches let through change no output"
@@ -78,7 +78,7 @@ test-model:
 bench:
 	$(SIGNOFF) run signoff/hopacq_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq_corr-bench
 	$(SIGNOFF) run signoff/hopacq.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hopacq-bench
-	tests/bench/run.sh long_dwell
+	tests/bench/run.sh long_dwell hopping
 
 test-bench-runs:
 	@mkdir -p build/checks

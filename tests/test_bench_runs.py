@@ -17,12 +17,12 @@ def list_runs(cwd, config=None):
     return result.returncode, result.stdout.splitlines(), result.stderr
 
 
-def bench(tmp_path, name_filter, config=None):
+def bench(tmp_path, name_filter, config=None, more=()):
     env = dict(os.environ, BENCH_BUILD=str(tmp_path / "bench"))
     env.pop("BENCH_CONFIG", None)
     if config:
         env["BENCH_CONFIG"] = str(config)
-    result = subprocess.run(["bash", str(RUN), name_filter], cwd=ROOT, env=env, capture_output=True, text=True,
+    result = subprocess.run(["bash", str(RUN), name_filter, *more], cwd=ROOT, env=env, capture_output=True, text=True,
                             timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -91,6 +91,13 @@ def test_include_loop_fails(tmp_path):
 
 def test_filter_that_matches_no_run_fails(tmp_path):
     status, output = bench(tmp_path, "no_such_run")
+    assert status != 0, output
+    assert "no bench run matches 'no_such_run'" in output
+    assert not (tmp_path / "bench" / "obj").exists()
+
+
+def test_second_filter_that_matches_no_run_fails(tmp_path):
+    status, output = bench(tmp_path, "long_dwell", more=("no_such_run",))
     assert status != 0, output
     assert "no bench run matches 'no_such_run'" in output
     assert not (tmp_path / "bench" / "obj").exists()

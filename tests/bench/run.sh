@@ -1,25 +1,40 @@
 #!/usr/bin/env bash
-# usage: tests/bench/run.sh [NAME_FILTER]
+# usage: tests/bench/run.sh [NAME_FILTER ...]
 # BENCH_CONFIG names the sign-off configuration whose extra runs are added, BENCH_BUILD the build folder
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-$root/build/bench}
-filter=${1:-}
+filters=("$@")
 mkdir -p "$build/logs"
 
-# runs named by the filter, before the build
+# runs named by the filters, before the build; every filter must name a run
 listing=$(tests/bench/runs.sh)
 runs=()
+declare -A matched=()
 while IFS= read -r args; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-  if [[ -n "$name" && ( -z "$filter" || "$name" == *"$filter"* ) ]]; then
+  [[ -n "$name" ]] || continue
+  take=$(( ${#filters[@]} == 0 ))
+  for filter in "${filters[@]}"; do
+    if [[ "$name" == *"$filter"* ]]; then
+      take=1
+      matched[$filter]=1
+    fi
+  done
+  if (( take )); then
     runs+=("$args")
   fi
 done <<< "$listing"
+for filter in "${filters[@]}"; do
+  if [[ -z "${matched[$filter]:-}" ]]; then
+    echo "no bench run matches '$filter'"
+    exit 1
+  fi
+done
 if [[ ${#runs[@]} -eq 0 ]]; then
-  echo "no bench run matches '$filter'"
+  echo "no bench run is listed"
   exit 1
 fi
 
