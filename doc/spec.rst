@@ -454,8 +454,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 Registers that hold their value in most cycles are clocked through a gate.
-Release 1.4 added gates for power, and none of them changes the value of any
-register in any cycle, so every output is that of release 1.3. Every gate is
+No gate changes the value of any register in any cycle: a gated register
+holds what it would load in every cycle in which its gate is closed. Every gate is
 also open while its domain's reset is asserted, so that a simulation gives the
 gated registers their reset values even where the reset has no falling edge.
 Two kinds of gate are used.
