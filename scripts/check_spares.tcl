@@ -1,12 +1,36 @@
 set failures 0
 set lines {}
 
-proc result {ok item figure} {
-    global failures lines
-    if {!$ok} {
-        incr failures
+# a miss listed in signoff/pending (or SPARE_PENDING) as spares.LEVEL.ITEM stays open, and a
+# listed item that passes fails, so the list cannot go stale
+set pending {}
+set pending_path [expr {[info exists ::env(SPARE_PENDING)] && $::env(SPARE_PENDING) ne ""
+    ? $::env(SPARE_PENDING) : "signoff/pending"}]
+if {[file readable $pending_path]} {
+    set pending_file [open $pending_path]
+    foreach line [split [read $pending_file] "\n"] {
+        if {[regexp {^(spares\.\S+)} $line -> key]} {
+            lappend pending $key
+        }
     }
-    set line [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
+    close $pending_file
+}
+
+proc result {ok item figure} {
+    global failures lines pending
+    set key "spares.$::env(SPARE_LEVEL).[string map {" " _} $item]"
+    set listed [expr {$key in $pending}]
+    if {$ok && $listed} {
+        incr failures
+        set line [format "%s %-22s %s" FAIL $item "$figure, but listed as pending ($key)"]
+    } elseif {!$ok && $listed} {
+        set line [format "%s %-22s %s" OPEN $item "$figure (pending: $key)"]
+    } else {
+        if {!$ok} {
+            incr failures
+        }
+        set line [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
+    }
     puts $line
     lappend lines $line
 }

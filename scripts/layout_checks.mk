@@ -43,7 +43,7 @@ check-spares:
 	    SPARE_CHAINS=$(SPARES_BUILD_DIR)/$$level/scan/chains.txt SPARE_CELLS=$(TECH_DIR)/cells.tcl \
 	    SPARE_RESULT=$(LAYOUT_CHECKS)/spares_$$level.txt SPARE_CLUSTERS=$(LAYOUT_CHECKS)/spares_$$level.clusters \
 	    $(PNR) scripts/check_spares.tcl > $(LAYOUT_CHECKS)/spares_$$level.log 2>&1; \
-	    result=$$?; grep -E '^(PASS|FAIL) ' $(LAYOUT_CHECKS)/spares_$$level.log || tail -20 $(LAYOUT_CHECKS)/spares_$$level.log; \
+	    result=$$?; grep -E '^(PASS|FAIL|OPEN) ' $(LAYOUT_CHECKS)/spares_$$level.log || tail -20 $(LAYOUT_CHECKS)/spares_$$level.log; \
 	    [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 

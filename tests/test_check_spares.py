@@ -29,16 +29,16 @@ def build(tmp_path, case, level="hopacq_corr"):
     return tmp_path / f"{case}.odb", tmp_path / f"{case}.chains"
 
 
-def check(tmp_path, database, chains, level="hopacq_corr", change=None):
+def check(tmp_path, database, chains, level="hopacq_corr", change=None, pending=None):
     result = tmp_path / "result.txt"
     clusters = tmp_path / "clusters.txt"
     env = dict(os.environ, SPARE_LEVEL=level, SPARE_ODB=str(database), SPARE_CHAINS=str(chains),
                SPARE_CELLS=environment("SPARE_CELLS"), SPARE_RESULT=str(result), SPARE_CLUSTERS=str(clusters),
-               SPARE_CHANGE=str(change) if change else "")
+               SPARE_CHANGE=str(change) if change else "", SPARE_PENDING=str(pending or tmp_path / "no_pending"))
     done = subprocess.run(layout_tool() + [str(CHECK)], env=env, capture_output=True, text=True, cwd=ROOT)
     verdicts = {}
     for line in done.stdout.splitlines():
-        match = re.match(r"(PASS|FAIL) (.+?)\s{2,}", line)
+        match = re.match(r"(PASS|FAIL|OPEN) (.+?)\s{2,}", line)
         if match:
             verdicts[match.group(2)] = match.group(1)
     return done.returncode, verdicts, done.stdout + done.stderr, clusters
@@ -162,3 +162,20 @@ def test_cluster_table_reaches_integration_tables(tmp_path):
     clusters.write_text(clusters.read_text().replace(" 13 5 ", " 13 ", 1))
     status, text = tables(tmp_path, clusters)
     assert status != 0 and "cannot parse the cluster line" in text, text
+
+
+def test_listed_miss_stays_open(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("spares.hopacq_corr.logic_to_cluster  listed for the test\n")
+    status, verdicts, output, _ = check(tmp_path, *build(tmp_path, "far_cluster"), pending=pending)
+    assert status == 0, output
+    assert verdicts["logic to cluster"] == "OPEN", output
+
+
+def test_listed_item_that_passes_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("spares.hopacq_corr.logic_to_cluster  listed for the test\n")
+    status, verdicts, output, _ = check(tmp_path, *build(tmp_path, "good"), pending=pending)
+    assert status != 0, output
+    assert verdicts["logic to cluster"] == "FAIL", output
+    assert "but listed as pending" in output
