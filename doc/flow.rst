@@ -300,14 +300,17 @@ with the level's cluster size and skew bound, and buffers any clock gate output
 that the tree left without one. Each SRAM clock pin is then hung higher up the
 tree, one buffer level a round for up to ``macro_clock_rounds`` rounds, until it
 leads the mean clock arrival at its wrapper's registers by the least lead of
-``flow/LEVEL/macro_clocks.txt`` plus ``macro_clock_aim``. A level is taken only
-where the lead stays within the schedule's bound and the net has room under the
-fanout limit. Read data leaves a macro up to 5.6 ns after its clock at the slow
+``flow/LEVEL/macro_clocks.txt`` plus ``macro_clock_aim``. A net that is full
+under the fanout limit is passed on the way up, and a level is taken only where
+the lead stays within the schedule's bound. Read data leaves a macro up to 5.6 ns after its clock at the slow
 corner, while its address, data and enables have time to spare. The
 SDC is read again with propagated clocks, so the port budgets count from the
 mean arrival of the built tree. Repair follows at both corners: slew,
 capacitance and fanout, then setup to ``setup_margin_cts`` and hold to
-``hold_margin``. Input buffers that repair took out are put back.
+``hold_margin``. A stage that the level's ``setup_repair_mode`` names repairs
+setup through the layout tool's ``setup_repair`` hook instead (``tools/``):
+``failing_paths`` sizes and buffers only the cells of failing paths, and
+``to_margin`` takes every end to the margin with area priced low. Input buffers that repair took out are put back.
 ``6_cts_sram.rpt`` gives each macro's worst read, write and hold slack.
 
 Global route
@@ -340,7 +343,10 @@ ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``8_eco.tcl`` runs extraction, timing at every corner and mode, and repair of
-what is left with legal placement and incremental routing. It reads
+what is left with legal placement and incremental routing. The extraction is
+read at each corner with sign-off's capacitance scaling (1.12 at the slow
+corner, 0.88 at the fast one, through the SPEF's capacitance unit), so the
+margins hold only what else differs from sign-off. It reads
 ``8_droute.odb`` and saves ``8_eco.odb``, which ``9_finish`` reads. A database
 with nothing to repair is passed on unchanged. Its settings are
 ``setup_margin_eco``, ``hold_margin_eco`` and ``eco_rounds``.
@@ -350,7 +356,8 @@ Finish
 
 ``9_finish.tcl`` connects the supplies once more and saves ``9_finish.odb``. It
 writes the netlist without fill (``9_finish.v``), extracts the layout with
-OpenRCX into ``9_finish.spef`` and times it at both corners. Sign-off reads
+OpenRCX into ``9_finish.spef`` and times it at both corners with the same
+scaling (``9_finish_slow.spef``, ``9_finish_fast.spef``). Sign-off reads
 the final DEF and GDS, and the equivalence proof and the scan shift simulation
 read the netlist.
 
@@ -510,14 +517,19 @@ The values that the stage scripts read are:
      - soft-blocked rows counted as logic, boxes kept clear of clusters
    * - clock tree
      - ``cts_cluster_size``, ``cts_max_skew``, ``macro_clock_aim``, ``macro_clock_rounds``
-     - 8, 0.15 ns, 3
-     - 8, 0.15 ns, 3
+     - 8, 0.15 ns, 0.1 ns, 6
+     - 8, 0.15 ns, 0.1 ns, 6
      - sinks per buffer, skew bound, SRAM clock advance
    * - clock tree, global route
      - ``setup_margin_cts``, ``setup_margin_groute``, ``hold_margin``
      - 0.1, 0.05, 0.1 ns
      - 0.1, 0.05, 0.1 ns
      - repair margins
+   * - clock tree to ECO
+     - ``setup_repair_mode``
+     - global route ``failing_paths``, ECO ``to_margin``
+     - none
+     - stages repaired through the layout tool's hook
    * - clock tree to ECO
      - ``cap_margin``, ``slew_margin``
      - 20%, 10%
@@ -540,9 +552,9 @@ The values that the stage scripts read are:
      - rounds of antenna repair, fill
    * - ECO
      - ``setup_margin_eco``, ``hold_margin_eco``, ``eco_rounds``
-     - 0.12 ns, 0.03 ns, 2
-     - 0.12 ns, 0.03 ns, 2
-     - ends repaired after routing, rounds
+     - 0.03 ns, 0.03 ns, 2
+     - 0.03 ns, 0.03 ns, 2
+     - ends repaired after routing, at sign-off's corner scaling, rounds
    * - checks
      - ``util_target``, ``util_growth``, ``fe_channel``
      - 62%, 6 points
@@ -562,7 +574,11 @@ has the functional periods and port budgets, which are the tightest, leaves
 tree, and holds ``scan_mode`` at 0. The top's flow SDC also limits slew to
 1.2 ns, below the kit's 2.5 ns, so that repair keeps weak gates off long band
 wires, whose delay would otherwise follow the spread of their wire
-capacitance between global routes and extraction. The port budgets count from the mean clock
+capacitance between global routes and extraction. The scan enable arrives a fifth
+of a core cycle after the clock at the top and that plus 0.9 ns at a partition's
+pin, which stands for the top's tree. Every path between ``clk_core`` and
+``clk_ctrl`` takes the 0.25 ns pin skew of the integration notes on top of its
+uncertainty, in the flow SDC as in sign-off's. The port budgets count from the mean clock
 arrival at the registers through the sign-off command's SDC procedure, so every
 session that reads an SDC must reach ``/opt/signoff``.
 
