@@ -67,3 +67,13 @@ R14,hopacq,bbf2bc4,6_cts,0.152,0.019887
 R14,hopacq,bbf2bc4,7_groute,0.185,0.019887
 R14,hopacq,bbf2bc4,8_droute,0.150,0.019887
 R14,hopacq,bbf2bc4,8_eco,0.150,0.019887
+R15,hopacq_corr,b1a9853,5_place,-0.437,0.016907
+R15,hopacq_corr,b1a9853,6_cts,0.021,0.016907
+R15,hopacq_corr,b1a9853,7_groute,0.022,0.016907
+R15,hopacq_corr,b1a9853,8_droute,0.039,0.016907
+R15,hopacq_corr,b1a9853,8_eco,-0.021,0.016907
+R15,hopacq,b1a9853,5_place,-0.284,0.10971
+R15,hopacq,b1a9853,6_cts,0.069,0.10971
+R15,hopacq,b1a9853,7_groute,0.132,0.10971
+R15,hopacq,b1a9853,8_droute,0.110,0.10971
+R15,hopacq,b1a9853,8_eco,0.111,0.10971
