@@ -117,12 +117,12 @@ period at 5.787 ns and the control period at 11.574 ns as goals, and run the
 power workload at 5.787 ns.
 
 ==============================================  ==============  ==============
-Figure (run R14)                                153.6 MHz       172.8 MHz
+Figure (run R15)                                153.6 MHz       172.8 MHz
 ==============================================  ==============  ==============
-partition setup / hold slack (ns)               +0.808 / +0.082 +0.085 / +0.082
-top setup / hold slack (ns)                     +0.343 / +0.079 +0.020 / +0.079
-partition power at the workload (mW)            19.27           21.67
-block power at the workload (mW)                100.72          113.28
+partition setup / hold slack (ns)               +0.740 / +0.067 +0.017 / +0.067
+top setup / hold slack (ns)                     +0.589 / +0.083 +0.110 / +0.083
+partition power at the workload (mW)            20.72           23.30
+block power at the workload (mW)                105.75          118.94
 partition port budget outside and inside (ns)   3.15 / 3.16     2.79 / 2.80
 ==============================================  ==============  ==============
 
@@ -140,22 +140,26 @@ registers around it, from a branch higher up the tree. The macros' address,
 data and enable inputs have time to spare at both grades, and their hold times
 (up to 1.38 ns at the slow corner) gain from the early clock. The schedule is
 written in ``flow/LEVEL/macro_clocks.txt`` for both ports of every SRAM, as
-the lead over the mean clock arrival at the wrapper's own registers:
+the lead over the mean clock arrival at the wrapper's own registers. The
+partition allows up to 1.25 ns, so that a pin can pass a clock net that is full
+on its way up the tree:
 
-==========  ===============  ==============  ==============  =====================
-Corner      Schedule (ns)    Partition, R14  Top, R14        Bound
-==========  ===============  ==============  ==============  =====================
-slow        0.45 to 0.85     0.560 to 0.723  0.529 to 0.828  read setup, input setup
-typical     0.00 to 0.85     0.355 to 0.459  0.327 to 0.513  never late
-fast        0.00 to 0.85     0.232 to 0.302  0.206 to 0.330  never late
-==========  ===============  ==============  ==============  =====================
+==========  ======================  ==============  ==============  =====================
+Corner      Schedule (ns)           Partition, R15  Top, R15        Bound
+==========  ======================  ==============  ==============  =====================
+slow        0.45 to 1.25 (0.85)     0.589 to 0.711  0.495 to 0.767  read setup, input setup
+typical     0.00 to 1.25 (0.85)     0.372 to 0.450  0.315 to 0.484  never late
+fast        0.00 to 1.25 (0.85)     0.244 to 0.296  0.209 to 0.317  never late
+==========  ======================  ==============  ==============  =====================
+
+The figure in parentheses is the top's most.
 
 The clock tree stage moves each pin up the tree until its lead reaches the
 least lead plus 0.1 ns, and ``make macro-clocks`` measures every pin at every
 corner on sign-off's extraction and fails outside the schedule. Sign-off's own
 clock latency and skew figures leave the macros out. The family banks' write
 port shares its pin's early clock, since its mask and address setup kept time
-to spare at both grades in R14. A chip that drives the block's clock pins
+to spare at both grades in R15. A chip that drives the block's clock pins
 needs nothing for the schedule, which lies wholly inside the block.
 
 Timing gap
@@ -323,9 +327,12 @@ Release 1.5's layouts (R14) are closed at 172.8 MHz, and their power at 153.6
 MHz is 19.27 mW for the partition and 100.72 mW for the block, 1.5% and 1.9%
 above release 1.4: cells sized for 5.787 ns in ``u_smp_in`` (+0.17 mW) and the
 three lanes (+0.23 mW) of each partition, and 0.46 mW more in the top's clock
-tree. At 172.8 MHz they draw 21.67 and 113.28 mW. The tables of R14 at 153.6
-MHz and its changes by unit against R13 are in :doc:`power_tables`; the README
-gives the totals.
+tree. At 172.8 MHz they draw 21.67 and 113.28 mW. Release 1.6's layouts (R15)
+draw 20.72 mW in the partition at 153.6 MHz, over its target of 20.43 mW, and
+105.75 mW for the block: the partition closes at 172.8 MHz with larger cells
+in its lanes (+0.76 mW for the three). At 172.8 MHz they draw 23.30 and 118.94
+mW. The tables of R15 at 153.6 MHz and its changes by unit against R14 are in
+:doc:`power_tables`; the README gives the totals.
 
 Metal-only change of release 1.3
 --------------------------------
@@ -423,10 +430,10 @@ non-negative sign-off slack in every recorded run. A stage whose slack was
 below sign-off in every run gets a negative margin, and the record then gives
 the recovery to sign-off that every run showed.
 
-R14, the first layout closed at 172.8 MHz, is entered with its stages and
-sign-off at that grade. Its stages leave less slack over sign-off than the
-runs at 153.6 MHz did, and nine stages of the two levels miss the margins
-that those runs set, while sign-off is at least zero at both grades. The bar
+R14 and R15, the layouts closed at 172.8 MHz, are entered with their stages
+and sign-off at that grade. Their stages leave less slack over sign-off than
+the runs at 153.6 MHz did, and ten stages of the two levels of R15 miss the
+margins that those runs set, while sign-off is at least zero at both grades. The bar
 for closure is sign-off, so each miss stands in ``signoff/pending`` with its
 figure.
 

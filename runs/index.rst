@@ -504,6 +504,28 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 424,604 and 798,937
      - :doc:`release_1_5`
+   * - R15
+     - hopacq_corr
+     - b1a9853
+     - dwell metric RTL, GDS, full sign-off at 172.8 and 153.6 MHz, recorded
+     - -0.021 (flow, sign-off's corner scaling), +0.017 (172.8 MHz), +0.740 (153.6 MHz)
+     - -0.06 (flow)
+     - +0.067 (sign-off)
+     - 25 tracks
+     - 0
+     - 435,739
+     - :doc:`r15_release_1_6`
+   * - R15
+     - hopacq
+     - b1a9853
+     - register block RTL, clock-pin skew, GDS, full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.111 (flow), +0.110 (172.8 MHz), +0.589 (153.6 MHz)
+     - 0.00
+     - +0.083 (sign-off)
+     - 14 tracks
+     - 0
+     - 788,379
+     - :doc:`r15_release_1_6`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).

@@ -92,6 +92,7 @@ P7     P6, the scan enable at 1.1 + 0.9 ns (the top's pins)            65.2%    
 R15    P7, the routed stages at sign-off's corner scaling              65.4%        -0.021; sign-off
                                                                                     +0.017
 P8     R15, the clock root buffer moved to its pin after the tree      65.3%        -0.106
+P9     R15, failing paths alone also at the clock tree stage           63.7%        -0.239
 =====  ==============================================================  ===========  ==================
 
 - P1 to P2: each channel's count cost 1,329 cells and 21,000 um2 at synthesis;
@@ -126,6 +127,11 @@ P8     R15, the clock root buffer moved to its pin after the tree      65.3%    
   um). Moving it to its pin after the tree was built left lane 2's products at
   -0.106 ns after the eco stage, and was taken back; the miss is listed.
 
+- P9: with the scan enable's budget relaxed, the clock tree stage's failing
+  paths were the lanes' products at -0.59 ns, and sizing their cells alone left
+  -0.455 ns there and -0.239 ns at the end, at 63.7%. The full repair at the
+  clock tree stage is what closes the lanes, and it is what costs the area.
+
 Tried and dropped: a refit of the partition's layer capacitances to P3's
 extraction (69.6%); area recovery after the clock tree or global-route repair
 (the layout tool took each back as costing slack); a clock tree margin of
@@ -136,3 +142,71 @@ with area priced low on nominal wires (no change).
 The partition's utilization is 65.4% against the floorplan's 62% +-2 (R14:
 63.7%), and the final stage's slow-corner setup on the flow's own extraction is
 -0.021 ns; both stand in ``signoff/pending``.
+
+The top
+-------
+
+The top was built from its RTL with the register block's repairs and the
+clock-pin skew in its layout SDC. Its first layout with the partition of P6
+missed the partitions' ``scan_en`` pins by up to 0.14 ns in the flow, since the
+partition's scan enable budget had shrunk to the top's own 1.1 ns; P7's 2.0 ns
+closed it. The crossings' hold at the skew is repaired in the flow like any
+other hold path. R15's top routes with 14 tracks of overflow after global
+route and no router violation, at 72.2% band utilization and 788,379 um2.
+
+Sign-off
+--------
+
+All four runs ended in SIGNOFF PASS, each top run reading the partition's run
+of its grade. The top's 31 checks include the level check and the four planted
+faults (release 1.2's queue rule and release 1.5's dwell metric, handshake and
+core answer), each caught by the bench.
+
+===========  =====  ==========  =========  ==========  ========  =================
+Level        Grade  Setup (ns)  Hold (ns)  Power (mW)  Checks    Folder
+===========  =====  ==========  =========  ==========  ========  =================
+hopacq_corr  172.8  +0.017      +0.067     23.30       PASS 29   hopacq_corr-172-final
+hopacq_corr  153.6  +0.740      +0.067     20.72       PASS 29   hopacq_corr-final
+hopacq       172.8  +0.110      +0.083     118.94      PASS 31   hopacq-172-final
+hopacq       153.6  +0.589      +0.083     105.75      PASS 31   hopacq-final
+===========  =====  ==========  =========  ==========  ========  =================
+
+Coverage is 100.0% of lines and 98.9% of branches in the partition and 99.9%
+and 99.2% at the top. The mutant check killed 27 of 30 (control 20 of 20) in
+the partition and 26 of 30 (control 18 of 20) at the top, against bars of 26 of 30
+and 14 of 20.
+
+Against R14 at 153.6 MHz, the partition's cell area grew from 424,604 to
+435,739 um2 (+2.6%, utilization 63.7% to 65.4%) and its power from 19.27 to
+20.72 mW (the three lanes' logic +0.76 mW, the root clock tree +0.10 mW,
+``doc/power_tables.rst``), over the target of 20.43 mW. The top's cell area
+fell from 798,937 to 788,379 um2, and the block's power rose from 100.72 to
+105.75 mW, within its target of 121.35 mW.
+
+Own checks
+----------
+
+``make own-checks`` ran on R15 with the 172.8 MHz runs' folders. Everything
+passed or is listed in ``signoff/pending``:
+
+- the partition's utilization (65.4%), the spares' reach of its clock root
+  buffer (153.8 um) and its final stage's slow-corner setup on the flow's own
+  extraction (-0.021 ns), above;
+- the slack correlation at 172.8 MHz: 1 of 200 endpoints over 150 ps in the
+  partition (lane 1's ``pair_re_q[10]``, 201 ps better at global route, which
+  the eco stage's resizing moved) and 19 of 200 at the top, all worse at global
+  route (partition 0's ``cfg_wdata[4]`` pin, the dwell timer's frame count);
+- the capacitance correlation: the partition's Metal4 -7.22% on 36.0% of its
+  wire and Metal5 +7.98% on 12.2%, the top's TopMetal1 +11.20% on 1.8%;
+- ten stages of the two levels short of the margins set at 153.6 MHz, with
+  sign-off at least zero at both grades.
+
+The SRAM clock leads at the slow corner are 0.589 to 0.711 ns in the partition
+and 0.495 to 0.767 ns at the top, and 0.209 to 0.317 ns at the fast corner.
+The unit proofs hold for 17 units, ``corr_dwell`` and ``regs_core`` having
+changed their function, and the miters, held-value proofs, netlist
+equivalence, four-state reset and scan shift pass.
+
+CI on a clean clone of commit ``9238533`` (``.ci/run``, empty home, 8 threads)
+passed in 71 minutes beside these sign-off runs and rebuilt both DEF files
+byte for byte (``646df00f06b1`` and ``d94bf6b6ec93``).
