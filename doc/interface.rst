@@ -105,7 +105,8 @@ Address            Name             Access  Side  Reset        Function
 0x0000             ``ID``           R       ctrl  0x48410001   block identifier
 0x0004             ``CTRL``         RW      ctrl  0            bit 0 ``CHZ_EN``, bit 1 ``ENG_EN``, bit 2 ``HOLD``
 0x0008             ``STATUS``       R       ctrl               see below
-0x000C             ``DWELL_LEN``    RW      ctrl  8            bits 11:0, frames per dwell (0 counts as 1)
+0x000C             ``DWELL_LEN``    RW      ctrl  8            bits 11:0, frames per dwell (0 counts as 1);
+                                                               a node is acquired from 64 on
 0x0010             ``LEAK``         RW      ctrl  10           bits 3:0; a write above 10 stores 10
 0x0014             ``ACCEPT_THR``   RW      ctrl  0x3FFFFFF    bits 25:0
 0x0018             ``REJECT_THR``   RW      ctrl  0            bits 25:0
