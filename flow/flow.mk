@@ -65,7 +65,7 @@ $(BUILD_DIR)/$1/stamps/4_gplace.sha: $(BUILD_DIR)/$1/3_pdn.odb $(SDC_$1) $(LIBS_
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/stamps/5_place.sha: $(BUILD_DIR)/$1/4_gplace.odb $(SDC_$1) $(LIBS_$1) \
-        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/5_place.tcl flow/scripts/spares.tcl flow/$1/settings.tcl $(wildcard flow/$1/placement.tcl) FORCE
+        $(call tech_files,$1) $(STAGE_SCRIPTS) flow/scripts/5_place.tcl flow/scripts/ties.tcl flow/scripts/spares.tcl flow/$1/settings.tcl $(wildcard flow/$1/placement.tcl) FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$1)
 
 $(BUILD_DIR)/$1/2_floorplan.odb: $(BUILD_DIR)/$1/stamps/2_floorplan.sha

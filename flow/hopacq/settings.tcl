@@ -32,6 +32,8 @@ set fe_channel 30.0
 set pin_layers {Metal2 Metal4}
 
 # routing and placement
+# macro pins that one tie cell holds, at most the constraints' fanout limit
+set macro_tie_fanout 8
 set route_layers {Metal2 TopMetal1}
 set place_density 0.60
 

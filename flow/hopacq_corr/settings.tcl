@@ -15,6 +15,8 @@ set pin_cluster {200 280}
 set pin_layers {Metal2 Metal4}
 
 # routing and placement
+# macro pins that one tie cell holds, at most the constraints' fanout limit
+set macro_tie_fanout 8
 set route_layers {Metal2 Metal5}
 set place_density 0.65
 set util_target 62.0

@@ -21,6 +21,8 @@ detailed_placement
 source flow/scripts/spares.tcl
 
 repair_design
+source flow/scripts/ties.tcl
+share_macro_ties [ord::get_db_block] $macro_tie_fanout
 
 # A setup repair on ideal clocks replaces the slew-driven buffer chains of long nets, so the
 # worst paths left are those of logic depth and distance that the RTL has to mend.
