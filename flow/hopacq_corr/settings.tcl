@@ -43,6 +43,8 @@ set cts_root_only {sg13g2_buf_16}
 # schedule holds through the routed wires
 set macro_clock_aim 0.1
 set macro_clock_rounds 6
+# a pin that leaves its own branch of the tree arrives at least this much earlier (ns)
+set macro_clock_step 0.05
 
 # repair
 # Margins are in ns for slack and in percent for the limits. The limits are kept with room for the

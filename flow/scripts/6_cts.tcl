@@ -34,8 +34,11 @@ puts "clock tree: $gated gated nets buffered"
 # SRAM clocks
 # Read data leaves a macro up to 5.6 ns after its clock at the slow corner, while address and data
 # into it have time to spare, so each macro clock pin is hung higher up the tree, one buffer level a
-# round, until it arrives the schedule's lead ahead of its wrapper's registers. A level is taken only
-# where it keeps the lead within the schedule's bound and its net has room under the fanout limit.
+# round, until it arrives the schedule's lead ahead of its wrapper's registers and the read data
+# that it launches meet the setup margin. A level is taken only where it keeps the lead within the
+# schedule's bound and its net has room under the fanout limit. Where the way up is full up to a
+# net that leads too far, the pin goes to the nearest net of the ungated tree that has room and
+# arrives at least macro_clock_step earlier, within the schedule.
 set schedule {}
 set channel [open flow/$level/macro_clocks.txt]
 foreach line [split [read $channel] \n] {
@@ -67,6 +70,47 @@ proc mean_arrival {pins} {
     expr {$total / $count}
 }
 
+# worst setup slack at the slow corner of the read data that a macro clock pin launches
+proc read_slack {pin_name} {
+    set paths [find_timing_paths -from [get_pins $pin_name] -path_delay max -scenes slow -sort_by_slack]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# the net of the clock tree that a buffer drives, with room under the fanout limit, no clock gate
+# between it and the root and an arrival from earliest to latest, whose driver stands nearest to
+# the pin; NULL where there is none
+proc nearest_tree_net {block iterm earliest latest current} {
+    set box [$iterm getBBox]
+    set best NULL
+    set best_distance 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $current} continue
+        if {[llength [$net getITerms]] > $::cts_cluster_size} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set up $driver
+        set gated 0
+        while {$up ne "NULL"} {
+            if {![string match sg13g2_buf_* [[[$up getInst] getMaster] getName]]} {
+                set gated 1
+                break
+            }
+            set up [net_driver [[[$up getInst] findITerm A] getNet]]
+        }
+        if {$gated} continue
+        set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival < $earliest || $arrival > $latest} continue
+        set place [[$driver getInst] getBBox]
+        set distance [expr {abs([$place xCenter] - [$box xCenter]) + abs([$place yCenter] - [$box yCenter])}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 set_propagated_clock [all_clocks]
 set advanced {}
 for {set round 0} {$round < $macro_clock_rounds} {incr round} {
@@ -77,7 +121,8 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
         set pin_name $inst_name/[[$iterm getMTerm] getName]
         set registers [mean_arrival [get_pins -quiet [string range $inst_name 0 [string last . $inst_name]]*/CLK]]
         set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-        if {$registers eq "" || $registers - $arrival >= $aim} continue
+        if {$registers eq ""} continue
+        if {$registers - $arrival >= $aim && [read_slack $pin_name] >= $setup_margin_cts} continue
 
         set net [$iterm getNet]
         set driver [net_driver $net]
@@ -91,8 +136,11 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
             set parent [[[$upper getInst] findITerm A] getNet]
             set parent_arrival [get_property [get_pins [[$upper getInst] getName]/A] arrival_max_rise]
         }
-        if {[llength [$parent getITerms]] > $cts_cluster_size} continue
-        if {$registers - $parent_arrival > $lead_max} continue
+        if {[llength [$parent getITerms]] > $cts_cluster_size || $registers - $parent_arrival > $lead_max} {
+            set parent [nearest_tree_net $block $iterm [expr {$registers - $lead_max}] \
+                [expr {min($registers - $aim, $arrival - $macro_clock_step)}] $net]
+            if {$parent eq "NULL"} continue
+        }
 
         $iterm disconnect
         $iterm connect $parent
