@@ -58,6 +58,11 @@ set setup_margin_groute 0.05
 # margin with area priced low: repair stopped at +0.039 ns on an SRAM read, judging further steps
 # not worth their area, and lane products under the margin read -0.028 ns at sign-off
 set setup_repair_mode {7_groute failing_paths 8_eco to_margin}
+# The clock tree stage's repair stops adding area where the standard cells fill this share of the
+# rows (percent), a point under the floorplan's bound of 64: repaired to its margin without a
+# limit it sized some 4,500 cells up and added 4 points, most of them on paths that met. The ends
+# that it leaves failing are sized alone after global route.
+set repair_util_limit {6_cts 63.0}
 set hold_margin 0.1
 set cap_margin 20
 set slew_margin 10

@@ -77,3 +77,21 @@ proc standard_cell_area {block} {
 proc utilization_pct {block} {
     expr {100.0 * [standard_cell_area $block] / [free_area $block]}
 }
+
+# The repairs' utilization limit counts every cell, macros included, over the core area. This
+# gives the value of that limit at which the standard cells fill limit percent of the rows open
+# to them.
+proc repair_utilization_cap {block limit} {
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set cells [expr {$cells + [to_um $block [$master getWidth]] * [to_um $block [$master getHeight]]}]
+    }
+    lassign [core_rect $block] x0 y0 x1 y1
+    set core [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set grow [expr {$limit / 100.0 * [free_area $block] - [standard_cell_area $block]}]
+    set cap [expr {100.0 * ($cells + $grow) / $core}]
+    puts [format "repair utilization limit %.1f %% of the rows: %.2f %% of the core" $limit $cap]
+    return $cap
+}
