@@ -45,3 +45,11 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in}]
 set_case_analysis 0 [get_ports scan_mode]
 set_output_delay {*}$core -max $port_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
+
+# clock tree
+# The tree's leaves aim at this slew at the slow corner, which the tree builder holds within twice
+# the libraries' own pace: 123 ps at the registers in the trials, where sign-off's limit is 150 ps
+# at the typical corner. At the libraries' pace alone (84 ps) the leaves were mostly 8x buffers,
+# and in trials on the same netlist the tree's buffers drew 3.4 of the partition's 21.1 mW at the
+# workload; with this aim 2.8 of 20.2 mW.
+set_max_transition 0.16 -clock_path [get_clocks clk_core]

@@ -18,7 +18,11 @@ set pin_layers {Metal2 Metal4}
 # macro pins that one tie cell holds, at most the constraints' fanout limit
 set macro_tie_fanout 8
 set route_layers {Metal2 Metal5}
-set place_density 0.65
+# Global placement packs the cells to this density. At 0.65 each lane spread over a strip some
+# 150 um wide and 850 um tall, its rotation registers 550 um from its product registers, and the
+# products lost up to 0.8 ns to wire at 5.787 ns; at 0.75 the lanes stand within 700 um and global
+# routing starts with a quarter less overflow (run R16, trial T11).
+set place_density 0.75
 set util_target 62.0
 # points of utilization that the clock tree and later repair add after placement
 set util_growth 6.0
@@ -35,10 +39,15 @@ set port_buffer sg13g2_buf_2
 # The kit's fanout limit of 8 binds the leaves. The tree buffers the long wire from the port on its
 # own: a bound of 160 um between buffers took it from 8 to 18 levels and 2.5 ns of latency.
 set cts_cluster_size 8
-set cts_max_skew 0.15
-# Leaves drive eight pins, which the 8x buffer meets within the clock slew limit, so the 16x buffer
-# is left to the root, to spend less power in the tree's own buffers.
+# Skew bound of the tree. At 0.15 ns the leaves of one lane's gated subtree stood up to 0.1 ns
+# apart, which the lane products paid in full; at 0.08 ns about 0.04 ns (run R16, trial T11).
+set cts_max_skew 0.08
+# The 16x buffer stays out of the tree. As the root buffer it also built the trunk's upper levels
+# (92 cells in R15), and the root stood in the south-west corner, 220 um from its clock pin and
+# 153.8 um from the nearest spare cluster; with the 8x buffer as the root, every cell of the tree
+# stood within the clusters' reach in the trials.
 set cts_root_only {sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_8
 # SRAM clock pins aim this far past the least lead of flow/LEVEL/macro_clocks.txt, so that the
 # schedule holds through the routed wires
 set macro_clock_aim 0.1

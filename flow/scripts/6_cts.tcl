@@ -10,7 +10,8 @@ estimate_parasitics -placement
 
 # tree
 set cts_buffers [lmap cell $tech_cts_buffers { if {$cell in $cts_root_only} continue; set cell }]
-clock_tree_synthesis -root_buf $tech_cts_root_buffer -buf_list $cts_buffers \
+if {![info exists cts_root_buffer]} { set cts_root_buffer $tech_cts_root_buffer }
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
 # The tree can leave a small gated net without a buffer, which sign-off counts as a missing tree.
