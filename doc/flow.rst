@@ -261,7 +261,9 @@ Global and detailed placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``4_gplace.tcl`` runs timing-driven global placement at the level's
-``place_density``. ``5_place.tcl`` gives every tie-cell load its own tie cell,
+``place_density``; the partition's 0.75 keeps each correlator lane within some
+700 um, where 0.65 spread it over 850 um and its products lost up to 0.8 ns to
+wire (run R16, trial T11). ``5_place.tcl`` gives every tie-cell load its own tie cell,
 buffers the ports, sources the level's ``placement.tcl`` where it has one, and
 legalizes. The top's moves the last butterfly's output registers from the
 channel between the reorder RAMs to the north side of the upper RAM, because
@@ -272,7 +274,16 @@ pitch, reach and keep-out boxes of the level's ``settings.tcl``. Each cluster
 is fixed on free sites and marked dont_touch with its tie cells and nets, so
 no later repair or legalization moves, sizes or removes it, and
 ``reports/spares.txt`` lists the clusters. The stage then repairs slew,
-capacitance and fanout and then setup on ideal clocks, and legalizes. ``5_place_setup.rpt`` and ``5_place_depth.rpt`` (a
+capacitance and fanout. That repair gives each constant input its own tie
+cell, some 150 at each SRAM's test and mask pins, so ``ties.tcl`` then lets the
+pins of one macro that one level holds share a tie cell in runs of up to
+``macro_tie_fanout`` pins along the macro's edge, keeps the cell at the middle
+pin of each run and marks its net dont_touch, since every later repair would
+split it again (run R16, trial T2: over 900 of the partition's tie cells go, a
+point of its utilization). Each stretch of neighbouring pins is held by two
+cells, one on every other pin, because where neighbouring pins shared a net the
+router closed rings of wire between them (trials T8 and T9). Setup is then
+repaired on ideal clocks, and the stage legalizes. ``5_place_setup.rpt`` and ``5_place_depth.rpt`` (a
 histogram of logic depth without buffers and inverters) show the paths that the
 RTL has to mend. ``make place`` also draws ``reports/5_place.png``.
 
@@ -296,21 +307,40 @@ Clock tree
 ~~~~~~~~~~
 
 ``6_cts.tcl`` builds the tree from the clock-tree buffers of the cell lists,
-with the level's cluster size and skew bound, and buffers any clock gate output
-that the tree left without one. Each SRAM clock pin is then hung higher up the
-tree, one buffer level a round for up to ``macro_clock_rounds`` rounds, until it
-leads the mean clock arrival at its wrapper's registers by the least lead of
-``flow/LEVEL/macro_clocks.txt`` plus ``macro_clock_aim``. A net that is full
-under the fanout limit is passed on the way up, and a level is taken only where
-the lead stays within the schedule's bound. Read data leaves a macro up to 5.6 ns after its clock at the slow
-corner, while its address, data and enables have time to spare. The
-SDC is read again with propagated clocks, so the port budgets count from the
-mean arrival of the built tree. Repair follows at both corners: slew,
+with the level's cluster size and skew bound and its root buffer
+(``cts_root_buffer``, else the largest clock-tree buffer), and buffers any clock
+gate output that the tree left without one. The partition's flow SDC sets a
+transition of 0.16 ns on the clock paths, which the tree builder takes as its
+aim at the leaves within twice the libraries' own pace (123 ps in place of
+84 ps), so that smaller buffers drive the leaves (run R16, trial T8: the
+tree's buffers drew 2.8 mW in place of 3.4 mW at the workload). Each SRAM
+clock pin is then hung higher up the tree, one buffer level a round for up to
+``macro_clock_rounds`` rounds, until it leads the mean clock arrival at its
+wrapper's registers by the least lead of ``flow/LEVEL/macro_clocks.txt`` plus
+``macro_clock_aim`` and the read data that it launches meet
+``setup_margin_cts`` at the slow corner. A net that is full under the fanout
+limit is passed on the way up, and a level is taken only where the lead stays
+within the schedule's bound. Where the way up is full up to a net that leads
+too far, the pin goes to the nearest net of the ungated tree that has room and
+arrives at least ``macro_clock_step`` earlier, within the schedule (run R16,
+trial T2: two banks stopped at a lead of 0.39 ns, their level-1 net full and the
+root net 1.26 ns ahead). Read data leaves a macro up to 5.6 ns after its clock
+at the slow corner, while its address, data and enables have time to spare.
+The SDC is read again with propagated clocks, so the port budgets count from
+the mean arrival of the built tree. Repair follows at both corners: slew,
 capacitance and fanout, then setup to ``setup_margin_cts`` and hold to
-``hold_margin``. A stage that the level's ``setup_repair_mode`` names repairs
-setup through the layout tool's ``setup_repair`` hook instead (``tools/``):
-``failing_paths`` sizes and buffers only the cells of failing paths, and
-``to_margin`` takes every end to the margin with area priced low. Input buffers that repair took out are put back.
+``hold_margin``. A stage that the level's ``repair_util_limit`` names stops
+adding area in setup repair where the standard cells fill that share of the
+rows (the repair's own limit counts macros over the core area, and
+``repair_utilization_cap`` in ``measure.tcl`` converts); the partition's clock
+tree stage stops at 63.0%, since repaired without a limit it sized some 4,500
+cells up and added 4 points, most of them on paths that met, and the ends
+that it leaves are sized alone after global route (run R16, trial T7). A stage
+that the level's ``setup_repair_mode`` names repairs setup through the layout
+tool's ``setup_repair`` hook instead (``tools/``): ``failing_paths`` sizes and
+buffers only the cells of failing paths, and ``to_margin`` takes every end to
+the margin with area priced low. Input buffers that repair took out are put
+back.
 ``6_cts_sram.rpt`` gives each macro's worst read, write and hold slack.
 
 Global route
@@ -482,7 +512,7 @@ The values that the stage scripts read are:
      - signal routing layers
    * - global placement
      - ``place_density``
-     - 0.65
+     - 0.75
      - 0.60
      - target density
    * - scan
@@ -515,11 +545,26 @@ The values that the stage scripts read are:
      - 0 um, none
      - 200 um, the reorder RAM pair
      - soft-blocked rows counted as logic, boxes kept clear of clusters
+   * - placement
+     - ``macro_tie_fanout``
+     - 8
+     - 8
+     - macro pins that one tie cell holds
    * - clock tree
-     - ``cts_cluster_size``, ``cts_max_skew``, ``macro_clock_aim``, ``macro_clock_rounds``
-     - 8, 0.15 ns, 0.1 ns, 6
-     - 8, 0.15 ns, 0.1 ns, 6
-     - sinks per buffer, skew bound, SRAM clock advance
+     - ``cts_cluster_size``, ``cts_max_skew``, ``macro_clock_aim``, ``macro_clock_rounds``, ``macro_clock_step``
+     - 8, 0.08 ns, 0.1 ns, 6, 0.05 ns
+     - 8, 0.15 ns, 0.1 ns, 6, 0.05 ns
+     - sinks per buffer, skew bound, SRAM clock advance, least advance off the pin's branch
+   * - clock tree
+     - ``cts_root_only``, ``cts_root_buffer``
+     - ``sg13g2_buf_16``, ``sg13g2_buf_8``
+     - ``sg13g2_buf_16``, none (the largest tree buffer, ``sg13g2_buf_16``)
+     - buffers kept out of the tree's lower levels, root buffer
+   * - clock tree
+     - ``repair_util_limit``
+     - clock tree stage 63.0%
+     - none
+     - utilization at which a stage's setup repair stops adding area
    * - clock tree, global route
      - ``setup_margin_cts``, ``setup_margin_groute``, ``hold_margin``
      - 0.1, 0.05, 0.1 ns
