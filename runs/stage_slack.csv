@@ -77,3 +77,13 @@ R15,hopacq,b1a9853,6_cts,0.069,0.10971
 R15,hopacq,b1a9853,7_groute,0.132,0.10971
 R15,hopacq,b1a9853,8_droute,0.110,0.10971
 R15,hopacq,b1a9853,8_eco,0.111,0.10971
+R16,hopacq_corr,8b01a5c,5_place,-0.280,0.066064
+R16,hopacq_corr,8b01a5c,6_cts,0.165,0.066064
+R16,hopacq_corr,8b01a5c,7_groute,0.126,0.066064
+R16,hopacq_corr,8b01a5c,8_droute,0.092,0.066064
+R16,hopacq_corr,8b01a5c,8_eco,0.024,0.066064
+R16,hopacq,8b01a5c,5_place,-0.276,0.15395
+R16,hopacq,8b01a5c,6_cts,0.146,0.15395
+R16,hopacq,8b01a5c,7_groute,0.124,0.15395
+R16,hopacq,8b01a5c,8_droute,0.159,0.15395
+R16,hopacq,8b01a5c,8_eco,0.141,0.15395
