@@ -117,12 +117,12 @@ period at 5.787 ns and the control period at 11.574 ns as goals, and run the
 power workload at 5.787 ns.
 
 ==============================================  ==============  ==============
-Figure (run R15)                                153.6 MHz       172.8 MHz
+Figure (run R16)                                153.6 MHz       172.8 MHz
 ==============================================  ==============  ==============
-partition setup / hold slack (ns)               +0.740 / +0.067 +0.017 / +0.067
-top setup / hold slack (ns)                     +0.589 / +0.083 +0.110 / +0.083
-partition power at the workload (mW)            20.72           23.30
-block power at the workload (mW)                105.75          118.94
+partition setup / hold slack (ns)               +0.789 / +0.064 +0.066 / +0.064
+top setup / hold slack (ns)                     +0.642 / +0.066 +0.154 / +0.066
+partition power at the workload (mW)            20.10           22.60
+block power at the workload (mW)                103.48          116.38
 partition port budget outside and inside (ns)   3.15 / 3.16     2.79 / 2.80
 ==============================================  ==============  ==============
 
@@ -145,21 +145,23 @@ partition allows up to 1.25 ns, so that a pin can pass a clock net that is full
 on its way up the tree:
 
 ==========  ======================  ==============  ==============  =====================
-Corner      Schedule (ns)           Partition, R15  Top, R15        Bound
+Corner      Schedule (ns)           Partition, R16  Top, R16        Bound
 ==========  ======================  ==============  ==============  =====================
-slow        0.45 to 1.25 (0.85)     0.589 to 0.711  0.495 to 0.767  read setup, input setup
-typical     0.00 to 1.25 (0.85)     0.372 to 0.450  0.315 to 0.484  never late
-fast        0.00 to 1.25 (0.85)     0.244 to 0.296  0.209 to 0.317  never late
+slow        0.45 to 1.25 (0.85)     0.545 to 0.890  0.552 to 0.754  read setup, input setup
+typical     0.00 to 1.25 (0.85)     0.333 to 0.552  0.351 to 0.473  never late
+fast        0.00 to 1.25 (0.85)     0.212 to 0.359  0.231 to 0.310  never late
 ==========  ======================  ==============  ==============  =====================
 
 The figure in parentheses is the top's most.
 
 The clock tree stage moves each pin up the tree until its lead reaches the
-least lead plus 0.1 ns, and ``make macro-clocks`` measures every pin at every
+least lead plus 0.1 ns and the read data that it launches meet the stage's
+setup margin, past a full branch to the nearest net of the ungated tree with
+room, and ``make macro-clocks`` measures every pin at every
 corner on sign-off's extraction and fails outside the schedule. Sign-off's own
 clock latency and skew figures leave the macros out. The family banks' write
 port shares its pin's early clock, since its mask and address setup kept time
-to spare at both grades in R15. A chip that drives the block's clock pins
+to spare at both grades in R15 and R16. A chip that drives the block's clock pins
 needs nothing for the schedule, which lies wholly inside the block.
 
 Timing gap
@@ -331,7 +333,11 @@ tree. At 172.8 MHz they draw 21.67 and 113.28 mW. Release 1.6's layouts (R15)
 draw 20.72 mW in the partition at 153.6 MHz, over its target of 20.43 mW, and
 105.75 mW for the block: the partition closes at 172.8 MHz with larger cells
 in its lanes (+0.76 mW for the three). At 172.8 MHz they draw 23.30 and 118.94
-mW. The tables of R15 at 153.6 MHz and its changes by unit against R14 are in
+mW. R16, on the same RTL, draws 20.10 mW in the partition and 103.48 mW for
+the block at 153.6 MHz, within the targets: its clock tree's leaves aim at a
+slower slew with smaller buffers (0.34 mW less) and its lanes' cells are
+smaller (0.24 mW less for the three). At 172.8 MHz it draws 22.60 and 116.38
+mW. The tables of R16 at 153.6 MHz and its changes by unit against R15 are in
 :doc:`power_tables`; the README gives the totals.
 
 Metal-only change of release 1.3
@@ -430,9 +436,9 @@ non-negative sign-off slack in every recorded run. A stage whose slack was
 below sign-off in every run gets a negative margin, and the record then gives
 the recovery to sign-off that every run showed.
 
-R14 and R15, the layouts closed at 172.8 MHz, are entered with their stages
-and sign-off at that grade. Their stages leave less slack over sign-off than
-the runs at 153.6 MHz did, and ten stages of the two levels of R15 miss the
+R14, R15 and R16, the layouts closed at 172.8 MHz, are entered with their
+stages and sign-off at that grade. Their stages leave less slack over sign-off
+than the runs at 153.6 MHz did, and nine stages of the two levels of R16 miss the
 margins that those runs set, while sign-off is at least zero at both grades. The bar
 for closure is sign-off, so each miss stands in ``signoff/pending`` with its
 figure.

@@ -526,6 +526,72 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 788,379
      - :doc:`r15_release_1_6`
+   * - R16 T2
+     - hopacq_corr
+     - working tree before a16e4fc
+     - GDS, SRAM tie pins sharing cells, nets kept whole
+     - -0.166 (flow)
+     - -4.85 (flow)
+     - +0.067 (flow)
+     - 16 tracks
+     - 0
+     - 423,258
+     - :doc:`r16_partition_targets`
+   * - R16 T7
+     - hopacq_corr
+     - working tree before 0a6a907
+     - GDS, SRAM clock walk on read slack, clock tree repair held at 63.0%
+     - -0.008 (flow), +0.025 (172.8 MHz, timing only)
+     - -0.01 (flow)
+     - +0.072 (flow)
+     - 14 tracks
+     - 0
+     - 422,351
+     - :doc:`r16_partition_targets`
+   * - R16 T8
+     - hopacq_corr
+     - working tree before 8b01a5c
+     - GDS, T7 with clock-path slew 0.16 ns and the 8x buffer as root
+     - +0.035 (flow), +0.055 (172.8 MHz, timing only)
+     - 0.00
+     - +0.071 (flow)
+     - 67 tracks
+     - 0 (2 rings)
+     - 421,511
+     - :doc:`r16_partition_targets`
+   * - R16 T9
+     - hopacq_corr
+     - working tree before 8b01a5c
+     - GDS, T8 with tie cells on every other pin
+     - -0.040 (flow), -0.051 (172.8 MHz, timing only)
+     - -0.31 (flow)
+     - +0.066 (flow)
+     - 40 tracks
+     - 0
+     - 422,309
+     - :doc:`r16_partition_targets`
+   * - R16
+     - hopacq_corr
+     - 8b01a5c
+     - GDS, T9 at density 0.75 and skew bound 0.08 ns, full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.024 (flow, sign-off's corner scaling), +0.066 (172.8 MHz), +0.789 (153.6 MHz)
+     - 0.00
+     - +0.064 (sign-off)
+     - 3 tracks
+     - 0
+     - 419,279
+     - :doc:`r16_partition_targets`
+   * - R16
+     - hopacq
+     - 8b01a5c
+     - GDS with R16's partition, full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.141 (flow), +0.154 (172.8 MHz), +0.642 (153.6 MHz)
+     - 0.00
+     - +0.066 (sign-off)
+     - 26 tracks
+     - 0
+     - 783,839
+     - :doc:`r16_partition_targets`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
