@@ -197,3 +197,14 @@ for 17 units, and the miters, held-value proofs, netlist equivalence of both
 levels, four-state reset, flat timing and scan shift through all 40 chains
 pass. The routed-layout check (``make routed-layout``) finds no router
 violation, antenna net, open or ring at either level.
+
+CI on a clean clone of commit ``e97895f`` (``.ci/run``, empty home, 8 threads)
+passed in 79 minutes beside the own checks and rebuilt both DEF files byte for
+byte (``aeee60cd8646`` and ``942314d7e18f``).
+
+``make signoff THREADS=6`` in a clean clone of commit ``fa77875`` beside the
+locked limits, with an empty home and build, rebuilt both DEF files byte for
+byte and ended the partition's runs at both grades in SIGNOFF PASS (30 checks,
+the lock judged and R16's records compared, 19 of 19). The top's two runs,
+which started after them, were in their layout checks and the own checks had
+not started when this record was written.
