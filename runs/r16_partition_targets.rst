@@ -205,6 +205,7 @@ byte (``aeee60cd8646`` and ``942314d7e18f``).
 ``make signoff THREADS=6`` in a clean clone of commit ``fa77875`` beside the
 locked limits, with an empty home and build, rebuilt both DEF files byte for
 byte and ended the partition's runs at both grades in SIGNOFF PASS (30 checks,
-the lock judged and R16's records compared, 19 of 19). The top's two runs,
-which started after them, were in their layout checks and the own checks had
-not started when this record was written.
+the lock judged and R16's records compared, 19 of 19) and the top's at both
+grades in SIGNOFF PASS (32 checks, the lock, the level check, the four planted
+faults and the record included). Its own checks had not finished when this
+record was written.
