@@ -207,5 +207,6 @@ locked limits, with an empty home and build, rebuilt both DEF files byte for
 byte and ended the partition's runs at both grades in SIGNOFF PASS (30 checks,
 the lock judged and R16's records compared, 19 of 19) and the top's at both
 grades in SIGNOFF PASS (32 checks, the lock, the level check, the four planted
-faults and the record included). Its own checks had not finished when this
-record was written.
+faults and the record included). Its own checks and their tests then passed
+with the items above listed (exit 0); the whole run took 135 minutes beside CI
+and the working build's own checks.
