@@ -87,3 +87,13 @@ R16,hopacq,8b01a5c,6_cts,0.146,0.15395
 R16,hopacq,8b01a5c,7_groute,0.124,0.15395
 R16,hopacq,8b01a5c,8_droute,0.159,0.15395
 R16,hopacq,8b01a5c,8_eco,0.141,0.15395
+R17,hopacq_corr,3a93207,5_place,-0.433,0.021702
+R17,hopacq_corr,3a93207,6_cts,0.199,0.021702
+R17,hopacq_corr,3a93207,7_groute,0.123,0.021702
+R17,hopacq_corr,3a93207,8_droute,0.085,0.021702
+R17,hopacq_corr,3a93207,8_eco,-0.020,0.021702
+R17,hopacq,3a93207,5_place,-0.284,0.058826
+R17,hopacq,3a93207,6_cts,0.143,0.058826
+R17,hopacq,3a93207,7_groute,0.064,0.058826
+R17,hopacq,3a93207,8_droute,-0.394,0.058826
+R17,hopacq,3a93207,8_eco,0.060,0.058826
