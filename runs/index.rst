@@ -592,6 +592,61 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 783,839
      - :doc:`r16_partition_targets`
+   * - R17 T1
+     - hopacq
+     - working tree before 3a93207
+     - GDS, both levels' layer capacitances fitted to R16 (the top's Metal4 then +6.40%)
+     - +0.049 (flow), +0.099 (172.8 MHz, timing only)
+     - -
+     - +0.036 (172.8 MHz, timing only)
+     - -
+     - -
+     - -
+     - :doc:`r17_layer_rc`
+   * - R17 T2
+     - hopacq
+     - working tree before 3a93207
+     - GDS, T1 with the top's Metal4 at the mean of two fits (TopMetal1 then +7.57%)
+     - +0.033 (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r17_layer_rc`
+   * - R17 T3
+     - hopacq
+     - working tree before 3a93207
+     - GDS, the top's layer capacitances at the means of three fits (TopMetal1 then +9.73%)
+     - -0.451 (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r17_layer_rc`
+   * - R17
+     - hopacq_corr
+     - 3a93207
+     - GDS, layer capacitances fitted to R16, full sign-off at 172.8 and 153.6 MHz, recorded
+     - -0.020 (flow, sign-off's corner scaling), +0.022 (172.8 MHz), +0.745 (153.6 MHz)
+     - -0.02 (flow)
+     - +0.083 (sign-off)
+     - 19 tracks
+     - 0
+     - 420,790
+     - :doc:`r17_layer_rc`
+   * - R17
+     - hopacq
+     - 3a93207
+     - GDS (T4: T2 with TopMetal1 fitted to T2) with R17's partition, full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.060 (flow), +0.059 (172.8 MHz), +0.721 (153.6 MHz)
+     - 0.00
+     - +0.081 (sign-off)
+     - 19 tracks
+     - 0
+     - 780,776
+     - :doc:`r17_layer_rc`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
