@@ -684,8 +684,9 @@ and Metal2 vertically. Synthesis and the cell lists read this file.
 The layout stages read each level's own file, ``layer_rc_hopacq_corr.tcl`` and
 ``layer_rc_hopacq.tcl`` (make variables ``RC_TCL_hopacq_corr`` and
 ``RC_TCL_hopacq``). Their capacitance on the signal layers is fitted to the
-OpenRCX extraction of the level's routed database, and their resistance is that
-of ``layer_rc.tcl``. ``make rc-correlation`` extracts both routed levels,
+OpenRCX extraction of the level's routed databases (where a layer's fit moved
+between two layouts, the mean of the two), and their resistance is that of
+``layer_rc.tcl``. ``make rc-correlation`` extracts both routed levels,
 writes each net's drawn wire per layer, and runs ``scripts/rc_fit.py``, which
 fits one capacitance per layer by least squares over the nets, compares the
 estimate with it (at most 5% on every layer with more than 1% of the wire) and

@@ -117,12 +117,12 @@ period at 5.787 ns and the control period at 11.574 ns as goals, and run the
 power workload at 5.787 ns.
 
 ==============================================  ==============  ==============
-Figure (run R16)                                153.6 MHz       172.8 MHz
+Figure (run R17)                                153.6 MHz       172.8 MHz
 ==============================================  ==============  ==============
-partition setup / hold slack (ns)               +0.789 / +0.064 +0.066 / +0.064
-top setup / hold slack (ns)                     +0.642 / +0.066 +0.154 / +0.066
-partition power at the workload (mW)            20.10           22.60
-block power at the workload (mW)                103.48          116.38
+partition setup / hold slack (ns)               +0.745 / +0.083 +0.022 / +0.083
+top setup / hold slack (ns)                     +0.721 / +0.081 +0.059 / +0.081
+partition power at the workload (mW)            20.03           22.53
+block power at the workload (mW)                102.89          115.72
 partition port budget outside and inside (ns)   3.15 / 3.16     2.79 / 2.80
 ==============================================  ==============  ==============
 
@@ -145,11 +145,11 @@ partition allows up to 1.25 ns, so that a pin can pass a clock net that is full
 on its way up the tree:
 
 ==========  ======================  ==============  ==============  =====================
-Corner      Schedule (ns)           Partition, R16  Top, R16        Bound
+Corner      Schedule (ns)           Partition, R17  Top, R17        Bound
 ==========  ======================  ==============  ==============  =====================
-slow        0.45 to 1.25 (0.85)     0.545 to 0.890  0.552 to 0.754  read setup, input setup
-typical     0.00 to 1.25 (0.85)     0.333 to 0.552  0.351 to 0.473  never late
-fast        0.00 to 1.25 (0.85)     0.212 to 0.359  0.231 to 0.310  never late
+slow        0.45 to 1.25 (0.85)     0.589 to 0.836  0.546 to 0.760  read setup, input setup
+typical     0.00 to 1.25 (0.85)     0.365 to 0.514  0.347 to 0.479  never late
+fast        0.00 to 1.25 (0.85)     0.236 to 0.332  0.229 to 0.313  never late
 ==========  ======================  ==============  ==============  =====================
 
 The figure in parentheses is the top's most.
@@ -337,8 +337,10 @@ mW. R16, on the same RTL, draws 20.10 mW in the partition and 103.48 mW for
 the block at 153.6 MHz, within the targets: its clock tree's leaves aim at a
 slower slew with smaller buffers (0.34 mW less) and its lanes' cells are
 smaller (0.24 mW less for the three). At 172.8 MHz it draws 22.60 and 116.38
-mW. The tables of R16 at 153.6 MHz and its changes by unit against R15 are in
-:doc:`power_tables`; the README gives the totals.
+mW. R17, with the layer capacitances refitted, draws 20.03 mW in the
+partition and 102.89 mW for the block at 153.6 MHz, and 22.53 and 115.72 mW at
+172.8 MHz. The tables of R17 at 153.6 MHz and its changes by unit against R16
+are in :doc:`power_tables`; the README gives the totals.
 
 Metal-only change of release 1.3
 --------------------------------
@@ -436,9 +438,9 @@ non-negative sign-off slack in every recorded run. A stage whose slack was
 below sign-off in every run gets a negative margin, and the record then gives
 the recovery to sign-off that every run showed.
 
-R14, R15 and R16, the layouts closed at 172.8 MHz, are entered with their
+R14 to R17, the layouts closed at 172.8 MHz, are entered with their
 stages and sign-off at that grade. Their stages leave less slack over sign-off
-than the runs at 153.6 MHz did, and nine stages of the two levels of R16 miss the
+than the runs at 153.6 MHz did, and ten stages of the two levels of R17 miss the
 margins that those runs set, while sign-off is at least zero at both grades. The bar
 for closure is sign-off, so each miss stands in ``signoff/pending`` with its
 figure.
