@@ -64,12 +64,12 @@ T4     T2, TopMetal1 fitted to T2                             Metal4 +2.69%, Top
   172.8 MHz reads +0.059 / +0.081 ns. T4's layouts are R17's: rebuilt from
   ``3a93207`` they match T4's DEF files byte for byte.
 
-TopMetal1 carries under 2% of the top's wire, all of it outside the partitions
-(none of its wire runs over them), nearly all of it upright. Its fitted
-capacitance moved between 0.1183 and 0.1346 fF/um over R16 and the four
-trials, with a fit error of 1.4% to 1.7%; the move follows neither its length
-(52,800 to 65,900 um) nor the share of its length that runs beside another
-TopMetal1 wire or strap within 1.7 um (29.6% to 34.5%). Its value therefore
+TopMetal1 carries under 2% of the top's wire, nearly all of it upright; in T3
+and T4 none of it runs over the partitions. Its fitted capacitance moved
+between 0.1183 and 0.1346 fF/um over R16 and the four trials, with a fit error
+of 1.4% to 1.7%; the move follows neither its length (52,800 to 65,900 um) nor
+the share of its length that runs beside another TopMetal1 wire or strap
+within 1.7 um (28.0% to 34.5% in R16, T2, T3 and T4). Its value therefore
 holds only for layouts close to the one it was fitted to, and the next layout
 change may move it out of 5% again.
 
