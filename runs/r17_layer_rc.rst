@@ -74,9 +74,9 @@ holds only for layouts close to the one it was fitted to, and the next layout
 change may move it out of 5% again.
 
 A weakness found on the way: the clock nets of both levels are routed with the
-tree's non-default rule (double spacing), and OpenRCX gives them 25% less
-capacitance than the layer values do (top +24.7%, partition +26.1%, R16's top
-+26.4%), which the per-layer fit over all nets cannot show. The flow
+tree's non-default rule (double spacing), and the layer values give them 25%
+more capacitance than OpenRCX does (R17: top +24.7%, partition +26.1%; R16's
+top +26.4%), which the per-layer fit over all nets cannot show. The flow
 therefore reads the clock trees' latency high up to global route, which is one
 source of the top's global-route pessimism in the slack correlation. Nothing
 was changed for it.
