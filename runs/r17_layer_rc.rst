@@ -162,5 +162,11 @@ violation, antenna net, open or ring at either level.
 CI on a clean clone of commit ``785e399`` (``.ci/run``, empty home, 8 threads)
 passed in 86 minutes beside the four sign-off runs and the own checks, and
 rebuilt both DEF files byte for byte (``63c415de8ad8`` and ``b03412883c01``).
-``make signoff`` was not run in a clean clone for R17, and ``signoff run
---release`` was not run, since ``signoff/pending`` is not empty.
+``make signoff THREADS=7`` in a clean clone of commit ``e90766b`` beside the
+locked limits, with an empty home and build, rebuilt both DEF files byte for
+byte and ended the partition's runs at both grades in SIGNOFF PASS (30 checks,
+the lock judged and R17's records compared, 19 of 19) and the top's at both
+grades in SIGNOFF PASS (32 checks, the lock, the level check, the four planted
+faults and the record, 20 of 20, included). Its own checks and their tests then
+passed with the items above listed (exit 0); the whole run took 119 minutes.
+``signoff run --release`` was not run, since ``signoff/pending`` is not empty.
