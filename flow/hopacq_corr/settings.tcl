@@ -91,6 +91,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin_eco 0.03
 set hold_margin_eco 0.03
 set eco_rounds 2
+# Setup ends that the rounds leave under the margin take useful skew: at most this many buffers of
+# this cell ahead of their register's clock pin (0: none). The rounds stop short on lane 0's
+# products, whose paths from the sample taps have about 0.19 ns of clock skew against them, while
+# the paths that the product registers start have nanoseconds to spare.
+set skew_depth 2
+set skew_buffer sg13g2_buf_1
 
 # spares
 set spare_cells {

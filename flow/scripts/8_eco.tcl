@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 
 source flow/scripts/route_capacity.tcl
 
+# a level whose settings name no skew_depth takes no useful skew
+if {![info exists skew_depth]} {
+    set skew_depth 0
+}
+
 proc extract_and_read {} {
     global build_dir
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -162,36 +167,17 @@ proc touched_nets {block places pins} {
     return $touched
 }
 
-# before
-extract_and_read
-set before [violations]
-set ends_before [worst_ends]
-set paths_before [report_paths $ends_before]
-set found $before
-set changed 0
-
-# Each round repairs the limits first, since delays beyond the cells' tables mean little, then
-# setup, then hold, which may spend setup slack down to zero because a hold miss is not cured by a
-# slower clock. Fill comes out around the edits, the touched nets lose their wires, and
-# incremental routing then routes only those.
-for {set round 1} {$round <= $eco_rounds && [all_failing $found] > 0} {incr round} {
-    puts "eco round $round: [violation_line $found]"
+# Fill comes out around the edits, the touched nets lose their wires, and incremental routing then
+# routes only those. Each call is one round: the edits run between the opening of incremental
+# routing and the legalization of what they changed.
+proc route_round {label edits} {
+    global block build_dir antenna_rounds antenna_diode antenna_margin fill_cells
     remove_fillers
     global_route -start_incremental
     set places [placements $block]
     set pins [connections $block]
 
-    if {[failing $found {slew capacitance fanout}] > 0} {
-        repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-        set found [violations]
-    }
-    if {[failing $found {slow_setup fast_setup}] > 0} {
-        repair_setup $setup_margin_eco 8_eco
-        set found [violations]
-    }
-    if {[failing $found {slow_hold fast_hold}] > 0} {
-        repair_timing -hold -hold_margin $hold_margin_eco -setup_margin 0.0
-    }
+    uplevel #0 $edits
     restore_port_buffers
     legalize $block $places
 
@@ -201,7 +187,7 @@ for {set round 1} {$round <= $eco_rounds && [all_failing $found] > 0} {incr roun
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco round $round: [llength $touched] nets routed again"
+    puts "$label: [llength $touched] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt
 
@@ -217,11 +203,109 @@ for {set round 1} {$round <= $eco_rounds && [all_failing $found] > 0} {incr roun
     global_connect
     save_stage 8_eco
     extract_and_read
+}
+
+# Useful skew. A register that ends a setup path under the margin at the slow corner is clocked
+# later through buffers of the cell skew_buffer ahead of its clock pin, at most skew_depth of them
+# in series, added one at a time while its end stays under the margin. A buffer stays only where,
+# timed with it in place, the paths that the register starts keep the setup margin at the slow
+# corner and its data pins keep the hold margin at the fast corner; otherwise it is taken out again.
+proc worst_slack {side corner args} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack {*}$args] 0]
+    if {$path eq ""} {
+        return 1e30
+    }
+    get_property $path slack
+}
+
+proc skew_ends {} {
+    global setup_margin_eco
+    set registers {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+            -endpoint_path_count 1 -sort_by_slack -slack_max $setup_margin_eco] {
+        set pin [$end pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [$pin instance]
+        set clock_pins [get_pins -quiet -of_objects $inst -filter "is_register_clock"]
+        if {[llength $clock_pins] != 1 || [dict exists $registers [get_full_name $inst]]} continue
+        dict set registers [get_full_name $inst] [list [get_full_name [lindex $clock_pins 0]] [get_property $end slack]]
+    }
+    return $registers
+}
+
+proc add_skew {} {
+    global setup_margin_eco hold_margin_eco skew_buffer skew_depth block
+    set added {}
+    dict for {name found} [skew_ends] {
+        lassign $found clock_pin slack
+        set data_pins [get_pins -of_objects [get_cells $name] -filter "direction == input && !is_register_clock"]
+        set location [[$block findInst $name] getLocation]
+        set place [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+        for {set depth 1} {$depth <= $skew_depth} {incr depth} {
+            set buffer [get_full_name [insert_buffer -buffer_cell $skew_buffer -load_pins [list $clock_pin] \
+                -buffer_name skew_buffer -net_name skew_net -location $place]]
+            if {$buffer eq ""} {
+                error "useful skew: no buffer was inserted at $clock_pin"
+            }
+            set end_slack [worst_slack max slow -to $data_pins]
+            set out_slack [worst_slack max slow -from [get_pins $clock_pin]]
+            set hold_slack [worst_slack min fast -to $data_pins]
+            puts [format "useful skew: %s with %d buffers: its end %.3f ns (was %.3f), its paths %.3f ns, hold %.3f ns" \
+                $name $depth $end_slack $slack $out_slack $hold_slack]
+            if {$out_slack < $setup_margin_eco || $hold_slack < $hold_margin_eco} {
+                remove_buffers [list $buffer]
+                break
+            }
+            lappend added [list $name $buffer $end_slack $out_slack $hold_slack]
+            if {$end_slack >= $setup_margin_eco} {
+                break
+            }
+        }
+    }
+    set ::skew_added $added
+}
+
+# before
+extract_and_read
+set before [violations]
+set ends_before [worst_ends]
+set paths_before [report_paths $ends_before]
+set found $before
+set changed 0
+set skew_added {}
+
+# Each round repairs the limits first, since delays beyond the cells' tables mean little, then
+# setup, then hold, which may spend setup slack down to zero because a hold miss is not cured by a
+# slower clock.
+for {set round 1} {$round <= $eco_rounds && [all_failing $found] > 0} {incr round} {
+    puts "eco round $round: [violation_line $found]"
+    route_round "eco round $round" {
+        if {[failing $found {slew capacitance fanout}] > 0} {
+            repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+            set found [violations]
+        }
+        if {[failing $found {slow_setup fast_setup}] > 0} {
+            repair_setup $setup_margin_eco 8_eco
+            set found [violations]
+        }
+        if {[failing $found {slow_hold fast_hold}] > 0} {
+            repair_timing -hold -hold_margin $hold_margin_eco -setup_margin 0.0
+        }
+    }
+    set found [violations]
+    set changed 1
+}
+set rounds [expr {$round - 1}]
+
+# the setup ends that the rounds leave at the slow corner, by useful skew
+if {$skew_depth > 0 && [failing $found {slow_setup}] > 0} {
+    puts "eco skew: [violation_line $found]"
+    route_round "eco skew" add_skew
     set found [violations]
     set changed 1
 }
 if {[all_failing $found] > 0} {
-    puts "eco: violations left after [expr {$round - 1}] rounds ([violation_line $found])"
+    puts "eco: violations left after $rounds rounds ([violation_line $found])"
 }
 
 # checks
@@ -253,7 +337,12 @@ puts $out [format "worst slack and ends under the margins (setup %.3f ns, hold %
 puts $out "  before  [violation_line $before]"
 puts $out "  after   [violation_line $found]"
 if {$changed} {
-    puts $out "repaired in [expr {$round - 1}] rounds"
+    puts $out "repaired in $rounds rounds"
+    foreach skew $skew_added {
+        lassign $skew name buffer end_slack out_slack hold_slack
+        puts $out [format "useful skew: %s clocked through %s (%s); timed before routing: its end %.3f ns, its paths %.3f ns, hold %.3f ns" \
+            $name $buffer $skew_buffer $end_slack $out_slack $hold_slack]
+    }
     puts $out "\nworst paths before\n$paths_before"
     puts $out "the same ends and the worst after\n[report_paths [concat $ends_before [worst_ends]]]"
 } else {
