@@ -40,6 +40,9 @@ def read_endpoints(path, strict=True):
             if fields == ["end"]:
                 ended = True
                 continue
+            if fields[0] == "split" and strict:
+                # read by read_splits
+                continue
             if fields[0] != "slack":
                 # sign-off's facts file holds other records beside the slacks
                 if strict:
@@ -59,6 +62,33 @@ def read_endpoints(path, strict=True):
     if not ended:
         raise ReadError(f"{path}: no end line, so the run stopped early or the file was cut short")
     return classes
+
+
+# pin to (launch clock arrival or None, data arrival, capture clock arrival) in ns, from the split
+# records of the correlation's own timing files
+def read_splits(path):
+    splits = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "split":
+                continue
+            if len(fields) != 5:
+                raise ReadError(f"{path}:{number}: unparsed line")
+            values = []
+            for index, field in enumerate(fields[2:]):
+                if field == "-" and index == 0:
+                    values.append(None)
+                    continue
+                try:
+                    value = float(field)
+                except ValueError:
+                    raise ReadError(f"{path}:{number}: time {field!r} is no number")
+                if not math.isfinite(value):
+                    raise ReadError(f"{path}:{number}: time {field!r} is not finite")
+                values.append(value)
+            splits[fields[1]] = tuple(values)
+    return splits
 
 
 def read_run(folder):
@@ -397,9 +427,12 @@ def compare_correlation(options):
             failures.append(f"{options.groute_db} is newer than {layout}, so the two are of different runs")
 
     estimate = final = signoff = None
+    estimate_splits = final_splits = {}
     try:
         estimate = read_endpoints(options.estimate)
         final = read_endpoints(options.final)
+        estimate_splits = read_splits(options.estimate)
+        final_splits = read_splits(options.final)
         if options.signoff:
             signoff = read_endpoints(options.signoff, strict=False)
     except ReadError as error:
@@ -424,6 +457,28 @@ def compare_correlation(options):
                 matched.append((final_pins[pin][0] - slack, pin, slack, final_pins[pin][0]))
             else:
                 missing.append(pin)
+
+        # Where both stages' worst paths start at the same point, the difference in slack splits into
+        # the launch clock (arriving earlier gains slack), the data path (shorter gains), the capture
+        # clock (arriving later gains) and the rest: setup time, pessimism removal and uncertainty.
+        parts = {}
+        for name, splits in (("global route", estimate_splits), ("final", final_splits)):
+            unsplit = [pin for _, pin, _, _ in matched if pin not in splits]
+            if unsplit:
+                failures.append(f"{len(unsplit)} of the matched endpoints have no split record in the "
+                                f"{name} timing, so the run stopped early or the file was cut short")
+        for difference, pin, _, _ in matched:
+            if pin not in estimate_splits or pin not in final_splits \
+                    or estimate_pins[pin][1] != final_pins[pin][1]:
+                continue
+            (launch_a, arrival_a, capture_a), (launch_b, arrival_b, capture_b) = \
+                estimate_splits[pin], final_splits[pin]
+            if launch_a is None or launch_b is None:
+                launch_a = launch_b = 0.0
+            launch = launch_a - launch_b
+            data = (arrival_a - launch_a) - (arrival_b - launch_b)
+            capture = capture_b - capture_a
+            parts[pin] = (launch, data, capture, difference - launch - data - capture)
         lines.append("")
         lines.append(f"Matched {len(matched)} of {len(ranked)} endpoints by pin name.")
         if missing:
@@ -445,13 +500,21 @@ def compare_correlation(options):
                          if pin in signoff_pins and abs(signoff_pins[pin][0] - value) > 0.005]
                 lines.append(f"Sign-off's own slack ({options.signoff}) is within 5 ps of the final timing "
                              f"at {len(matched) - len(apart)} of these endpoints.")
+            if parts:
+                means = [sum(part[index] for part in parts.values()) / len(parts) for index in range(4)]
+                lines.append(f"Where the worst path of both stages starts at the same point ({len(parts)} of "
+                             f"{len(matched)}), the difference splits into: launch clock {ps(means[0])}, "
+                             f"data path {ps(means[1])}, capture clock {ps(means[2])}, the rest {ps(means[3])} "
+                             f"(mean, ps; a part is positive where global route reads it the worse).")
             lines.append("")
-            lines.append("Largest differences (slack in ns, difference in ps):")
+            lines.append("Largest differences (slack in ns, difference and its parts in ps; - where the "
+                         "worst paths start apart):")
             for difference, pin, slack, value in sorted(matched, key=lambda entry: (-abs(entry[0]), entry[1]))[:10]:
                 own = signoff_pins.get(pin, (None,))[0]
-                rows.append([pin, ns(slack), ns(value), ps(difference), ns(own)])
+                split = [ps(part) for part in parts[pin][:3]] if pin in parts else ["-"] * 3
+                rows.append([pin, ns(slack), ns(value), ps(difference), *split, ns(own)])
             lines += ["  " + line for line in table(["endpoint", "global route", "final", "difference",
-                                                      "sign-off"], rows)]
+                                                      "launch", "data", "capture", "sign-off"], rows)]
 
     lines.append("")
     if failures:

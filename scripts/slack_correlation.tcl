@@ -39,10 +39,25 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 load_parasitics
 
+# Each endpoint's worst path also gives where its time goes, in ns: the launch clock's arrival at
+# the startpoint (- for a port that no clock path reaches), the data's arrival at the end and the
+# capture clock's arrival, so that a difference between the stages can be split among them.
+proc ns_or_none {seconds} {
+    if {$seconds eq ""} {
+        return "-"
+    }
+    format "%.6f" [expr {$seconds * 1e9}]
+}
+
 set out [open $::env(CORRELATION_OUT) w]
 foreach end [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_full_name [$end pin]]
     puts $out [format "slack\tmax\t%s\t%d\t%.6f\t%s\t%s" [$end check_role] [[$end pin] is_top_level_port] \
-        [get_property $end slack] [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]]
+        [get_property $end slack] $pin [get_full_name [get_property $end startpoint]]]
+    set clock_path [[$end path] start_path]
+    set launch [expr {$clock_path eq "NULL" || $clock_path eq "" ? "" : [$clock_path arrival]}]
+    puts $out [format "split\t%s\t%s\t%s\t%s" $pin [ns_or_none $launch] \
+        [ns_or_none [$end data_arrival_time]] [ns_or_none [$end target_clk_arrival]]]
 }
 puts $out "end"
 close $out

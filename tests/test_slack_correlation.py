@@ -10,8 +10,15 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "compare_slack.py"
 
 
-def write_endpoints(path, slacks, end=True, extra=()):
-    lines = [f"slack\tmax\tsetup\t0\t{slack:.6f}\t{pin}\tstart" for pin, slack in slacks.items()]
+def write_endpoints(path, slacks, end=True, extra=(), splits=None):
+    lines = []
+    for pin, slack in slacks.items():
+        lines.append(f"slack\tmax\tsetup\t0\t{slack:.6f}\t{pin}\tstart")
+        if splits is None:
+            # launch at 1 ns, capture at 7 ns, and the data path takes what the slack leaves
+            lines.append(f"split\t{pin}\t1.000000\t{6.5 - slack:.6f}\t7.000000")
+        elif pin in splits:
+            lines.append("split\t{}\t{}\t{}\t{}".format(pin, *splits[pin]))
     lines += list(extra)
     if end:
         lines.append("end")
@@ -149,3 +156,37 @@ def test_listed_pass_fails(tmp_path):
                          write_endpoints(tmp_path / "final.tsv", final), report, layout, groute, pending=pending)
     assert status != 0, output
     assert "listed as pending but passes" in output
+
+
+def test_missing_split_fails(tmp_path):
+    estimate, final, report, layout, groute = setup(tmp_path)
+    splits = {pin: ("1.000000", f"{6.5 - slack:.6f}", "7.000000") for pin, slack in final.items()}
+    del splits["u_core.r[5]$_DFF_PP0_/D"]
+    status, output = run(tmp_path, write_endpoints(tmp_path / "groute.tsv", estimate),
+                         write_endpoints(tmp_path / "final.tsv", final, splits=splits), report, layout, groute)
+    assert status == 1, output
+    assert "1 of the matched endpoints have no split record in the final timing" in output
+
+
+def test_unparsed_split_fails(tmp_path):
+    estimate, final, report, layout, groute = setup(tmp_path)
+    status, output = run(tmp_path, write_endpoints(tmp_path / "groute.tsv", estimate,
+                                                   extra=["split\tu_core.r[1]$_DFF_PP0_/D\t1.0\tlate\t7.0"]),
+                         write_endpoints(tmp_path / "final.tsv", final), report, layout, groute)
+    assert status == 1, output
+    assert "is no number" in output
+
+
+def test_split_names_the_launch_clock(tmp_path):
+    # the final timing launches one endpoint 0.3 ns earlier with the same data path: global route
+    # reads its slack 300 ps the worse, all of it in the launch clock
+    estimate, final, report, layout, groute = setup(tmp_path)
+    pin = "u_core.r[17]$_DFF_PP0_/D"
+    final[pin] = estimate[pin] + 0.3
+    splits = {name: ("1.000000", f"{6.5 - slack:.6f}", "7.000000") for name, slack in final.items()}
+    splits[pin] = ("0.700000", f"{0.7 + 5.5 - estimate[pin]:.6f}", "7.000000")
+    status, output = run(tmp_path, write_endpoints(tmp_path / "groute.tsv", estimate),
+                         write_endpoints(tmp_path / "final.tsv", final, splits=splits), report, layout, groute)
+    assert status == 1, output
+    row = [line for line in output.splitlines() if line.strip().startswith(pin)][0].split()
+    assert row[3:7] == ["+300", "+300", "+0", "+0"], row
