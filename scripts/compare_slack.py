@@ -197,7 +197,7 @@ def worst(pins):
 
 
 def ps(value):
-    return "-" if value is None else f"{value * 1000:+.0f}"
+    return "-" if value is None else f"{round(value * 1000) + 0:+.0f}"
 
 
 def difference(value, reference):

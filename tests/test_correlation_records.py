@@ -33,7 +33,9 @@ def write_rc_inputs(folder, level, seed, nets=300):
 
 
 def write_endpoints(path, slacks):
-    path.write_text("".join(f"slack\tmax\tsetup\t0\t{slack:.6f}\t{pin}\tstart\n" for pin, slack in slacks.items()) + "end\n")
+    path.write_text("".join(f"slack\tmax\tsetup\t0\t{slack:.6f}\t{pin}\tstart\n"
+                            f"split\t{pin}\t1.000000\t{6.5 - slack:.6f}\t7.000000\n" for pin, slack in slacks.items())
+                    + "end\n")
 
 
 def make_tree(tmp_path, shift=None, pending=""):
@@ -168,3 +170,24 @@ def test_signoff_of_another_layout_fails(tmp_path):
     (build / "hopacq" / "9_finish.def").write_text("DESIGN hopacq ; changed\n")
     status, output, out = run(tmp_path)
     assert status == 1 and "signed off another layout" in output
+
+
+def test_missing_split_of_the_differences_fails(tmp_path):
+    build = make_tree(tmp_path)
+    path = build / "checks" / "timing" / "slack_correlation_hopacq_corr.txt"
+    path.write_text("".join(line for line in path.read_text().splitlines(True)
+                            if not line.startswith("Where the worst path")))
+    status, output, out = run(tmp_path)
+    assert status == 1 and "no split of the differences" in output
+
+
+def test_split_parts_are_recorded(tmp_path):
+    # the test's final timing moves only the data path, so every difference is the data path's
+    make_tree(tmp_path)
+    status, output, out = run(tmp_path)
+    assert status == 0, output
+    text = " ".join(out.read_text().split())
+    assert "at the partition, over 200 endpoints, launch clock +0 ps, data path" in text
+    endpoints = [row for row in rows(out.read_text()) if "``" in " ".join(row)]
+    assert len(endpoints) == 20
+    assert all(row[-3] == "+0 ps" and row[-2] == row[-4] and row[-1] == "+0 ps" for row in endpoints), endpoints[:3]
