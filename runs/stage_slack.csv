@@ -97,3 +97,13 @@ R17,hopacq,3a93207,6_cts,0.143,0.058826
 R17,hopacq,3a93207,7_groute,0.064,0.058826
 R17,hopacq,3a93207,8_droute,-0.394,0.058826
 R17,hopacq,3a93207,8_eco,0.060,0.058826
+R18,hopacq_corr,1c9b5de,5_place,-0.433,0.077111
+R18,hopacq_corr,1c9b5de,6_cts,0.199,0.077111
+R18,hopacq_corr,1c9b5de,7_groute,0.123,0.077111
+R18,hopacq_corr,1c9b5de,8_droute,0.085,0.077111
+R18,hopacq_corr,1c9b5de,8_eco,0.037,0.077111
+R18,hopacq,1c9b5de,5_place,-0.284,0.13896
+R18,hopacq,1c9b5de,6_cts,0.171,0.13896
+R18,hopacq,1c9b5de,7_groute,0.149,0.13896
+R18,hopacq,1c9b5de,8_droute,-0.957,0.13896
+R18,hopacq,1c9b5de,8_eco,0.040,0.13896
