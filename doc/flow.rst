@@ -381,6 +381,21 @@ margins hold only what else differs from sign-off. It reads
 with nothing to repair is passed on unchanged. Its settings are
 ``setup_margin_eco``, ``hold_margin_eco`` and ``eco_rounds``.
 
+Setup ends that the rounds leave under the margin at the slow corner then take
+useful skew, where the level's ``skew_depth`` is above zero: the register at
+such an end is clocked later through buffers of the cell ``skew_buffer`` put
+ahead of its clock pin, one at a time and at most ``skew_depth`` of them, while
+its end stays under the margin. A buffer stays only where, timed with it in
+place, the paths that the register starts keep the setup margin at the slow
+corner and its data pins keep the hold margin at the fast corner; otherwise it
+is taken out again. The touched nets are then routed incrementally as in a
+repair round, and ``8_eco.rpt`` lists each register, its buffers and the slacks
+timed before routing. The partition's rounds stop short on lane 0's products,
+whose paths from the sample taps have about 0.19 ns of clock skew against them;
+the top takes no useful skew. The buffers lengthen the partition's longest
+clock path inside, which its timing views give the top as
+``max_clock_tree_path``.
+
 Finish
 ~~~~~~
 
@@ -600,6 +615,11 @@ The values that the stage scripts read are:
      - 0.03 ns, 0.03 ns, 2
      - 0.03 ns, 0.03 ns, 2
      - ends repaired after routing, at sign-off's corner scaling, rounds
+   * - ECO
+     - ``skew_depth``, ``skew_buffer``
+     - 2, ``sg13g2_buf_1``
+     - none (0)
+     - useful skew: most buffers ahead of a clock pin, their cell
    * - checks
      - ``util_target``, ``util_growth``, ``fe_channel``
      - 62%, 6 points
