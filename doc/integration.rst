@@ -117,12 +117,12 @@ period at 5.787 ns and the control period at 11.574 ns as goals, and run the
 power workload at 5.787 ns.
 
 ==============================================  ==============  ==============
-Figure (run R17)                                153.6 MHz       172.8 MHz
+Figure (run R18)                                153.6 MHz       172.8 MHz
 ==============================================  ==============  ==============
-partition setup / hold slack (ns)               +0.745 / +0.083 +0.022 / +0.083
-top setup / hold slack (ns)                     +0.721 / +0.081 +0.059 / +0.081
-partition power at the workload (mW)            20.03           22.53
-block power at the workload (mW)                102.89          115.72
+partition setup / hold slack (ns)               +0.800 / +0.083 +0.077 / +0.083
+top setup / hold slack (ns)                     +0.764 / +0.060 +0.139 / +0.060
+partition power at the workload (mW)            20.04           22.54
+block power at the workload (mW)                103.09          115.94
 partition port budget outside and inside (ns)   3.15 / 3.16     2.79 / 2.80
 ==============================================  ==============  ==============
 
@@ -145,11 +145,11 @@ partition allows up to 1.25 ns, so that a pin can pass a clock net that is full
 on its way up the tree:
 
 ==========  ======================  ==============  ==============  =====================
-Corner      Schedule (ns)           Partition, R17  Top, R17        Bound
+Corner      Schedule (ns)           Partition, R18  Top, R18        Bound
 ==========  ======================  ==============  ==============  =====================
-slow        0.45 to 1.25 (0.85)     0.589 to 0.836  0.546 to 0.760  read setup, input setup
-typical     0.00 to 1.25 (0.85)     0.365 to 0.514  0.347 to 0.479  never late
-fast        0.00 to 1.25 (0.85)     0.236 to 0.332  0.229 to 0.313  never late
+slow        0.45 to 1.25 (0.85)     0.589 to 0.836  0.549 to 0.766  read setup, input setup
+typical     0.00 to 1.25 (0.85)     0.365 to 0.514  0.349 to 0.478  never late
+fast        0.00 to 1.25 (0.85)     0.236 to 0.332  0.226 to 0.308  never late
 ==========  ======================  ==============  ==============  =====================
 
 The figure in parentheses is the top's most.
@@ -339,7 +339,10 @@ slower slew with smaller buffers (0.34 mW less) and its lanes' cells are
 smaller (0.24 mW less for the three). At 172.8 MHz it draws 22.60 and 116.38
 mW. R17, with the layer capacitances refitted, draws 20.03 mW in the
 partition and 102.89 mW for the block at 153.6 MHz, and 22.53 and 115.72 mW at
-172.8 MHz. The tables of R17 at 153.6 MHz and its changes by unit against R16
+172.8 MHz. R18, with four of the partition's registers clocked later by the eco
+stage and the top built again from its clock tree on, draws 20.04 mW in the
+partition and 103.09 mW for the block at 153.6 MHz, and 22.54 and 115.94 mW at
+172.8 MHz. The tables of R18 at 153.6 MHz and its changes by unit against R17
 are in :doc:`power_tables`; the README gives the totals.
 
 Metal-only change of release 1.3
@@ -438,9 +441,9 @@ non-negative sign-off slack in every recorded run. A stage whose slack was
 below sign-off in every run gets a negative margin, and the record then gives
 the recovery to sign-off that every run showed.
 
-R14 to R17, the layouts closed at 172.8 MHz, are entered with their
+R14 to R18, the layouts closed at 172.8 MHz, are entered with their
 stages and sign-off at that grade. Their stages leave less slack over sign-off
-than the runs at 153.6 MHz did, and ten stages of the two levels of R17 miss the
+than the runs at 153.6 MHz did, and ten stages of the two levels of R18 miss the
 margins that those runs set, while sign-off is at least zero at both grades. The bar
 for closure is sign-off, so each miss stands in ``signoff/pending`` with its
 figure.

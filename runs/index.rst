@@ -647,6 +647,28 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 780,776
      - :doc:`r17_layer_rc`
+   * - R18
+     - hopacq_corr
+     - 1c9b5de
+     - GDS, useful skew in the eco stage (four product registers of lane 0), full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.037 (flow, sign-off's corner scaling), +0.077 (172.8 MHz), +0.800 (153.6 MHz)
+     - 0.00
+     - +0.083 (sign-off)
+     - 19 tracks
+     - 0
+     - 420,819
+     - :doc:`r18_useful_skew`
+   * - R18
+     - hopacq
+     - 1c9b5de
+     - GDS with R18's partition, full sign-off at 172.8 and 153.6 MHz, recorded
+     - +0.040 (flow), +0.139 (172.8 MHz), +0.764 (153.6 MHz)
+     - 0.00
+     - +0.060 (sign-off)
+     - 33 tracks
+     - 0
+     - 781,233
+     - :doc:`r18_useful_skew`
 
 The flat timing check was run again on R7's layouts and sign-off runs once its
 port budgets took sign-off's reference registers (:doc:`flat_timing_note`).
