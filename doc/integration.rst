@@ -116,15 +116,15 @@ the partition's run of its grade. The 172.8 MHz configurations hold the core
 period at 5.787 ns and the control period at 11.574 ns as goals, and run the
 power workload at 5.787 ns.
 
-==============================================  ==============  ==============
-Figure (run R18)                                153.6 MHz       172.8 MHz
-==============================================  ==============  ==============
-partition setup / hold slack (ns)               +0.800 / +0.083 +0.077 / +0.083
-top setup / hold slack (ns)                     +0.764 / +0.060 +0.139 / +0.060
-partition power at the workload (mW)            20.04           22.54
-block power at the workload (mW)                103.09          115.94
-partition port budget outside and inside (ns)   3.15 / 3.16     2.79 / 2.80
-==============================================  ==============  ==============
+=============================================  ===============  ===============
+Figure (run R18)                               153.6 MHz        172.8 MHz
+=============================================  ===============  ===============
+partition setup / hold slack (ns)              +0.800 / +0.083  +0.077 / +0.083
+top setup / hold slack (ns)                    +0.764 / +0.060  +0.139 / +0.060
+partition power at the workload (mW)           20.04            22.54
+block power at the workload (mW)               103.09           115.94
+partition port budget outside and inside (ns)  3.15 / 3.16      2.79 / 2.80
+=============================================  ===============  ===============
 
 Every partition port is registered on both sides, so what is left of a core
 cycle after the setup uncertainty is split evenly between the top and the
