@@ -167,3 +167,11 @@ CI and a clean build
 CI on a clean clone of commit ``75946d3`` (``.ci/run``, empty home, 8 threads)
 passed in 89 minutes beside the four sign-off runs, and rebuilt both DEF files
 byte for byte (``ee6c860fab69`` and ``d8c512b18573``).
+``make signoff THREADS=7`` in a clean clone of commit ``ba671c8`` beside the
+locked limits, with an empty home and build, rebuilt both DEF files byte for
+byte and ended the partition's runs at both grades in SIGNOFF PASS (30 checks,
+the lock judged and R18's records compared, 19 of 19) and the top's at both
+grades in SIGNOFF PASS (32 checks, the lock, the level check, the four planted
+faults and the record, 20 of 20, included). Its own checks and their tests then
+passed with the items above listed (exit 0); the whole run took 99 minutes.
+``signoff run --release`` was not run, since ``signoff/pending`` is not empty.
